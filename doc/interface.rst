@@ -64,7 +64,7 @@ Requests
      - 1 for a write of one 64-byte line, 0 for a read
    * - ``req_tag[7:0]``
      - in
-     - returned with the completion; tags need not be unique
+     - returned with the completion; a write's tag must differ from every other outstanding write's, because write data is pulled by tag
    * - ``req_rank[2:0]``, ``req_bank[4:0]``, ``req_row[16:0]``, ``req_col[6:0]``, ``req_half``
      - in
      - line address
@@ -289,7 +289,7 @@ The map holds a word for each rank and bank (address ``{rank, bank}``):
      -
      - zero
 
-A switch is requested for a rank by a threshold crossing of one of its devices or by a write of the ``SWITCH`` register. If the rank is independent and has no switch pending or active, a pending bit and the device are recorded for it (a later request for the same rank is ignored). If the rank is copying or paired, the request only records a second failed device in ``SECOND_DEVICE`` and raises the second-device interrupt, unless the device is the rank's mapped device, in which case nothing happens. Decoding still erases only the mapped device.
+A switch is requested for a rank by a threshold crossing of one of its devices or by a write of the ``SWITCH`` register. If the rank is independent and has no switch pending or active, a pending bit and the device are recorded for it. If the rank is pending, being switched, copying or paired, the request only records a second failed device in ``SECOND_DEVICE`` and raises the second-device interrupt, unless the device is the rank's mapped device, in which case nothing happens. Decoding still erases only the mapped device.
 
 Ranks are served one at a time, lowest pending rank first:
 
@@ -405,11 +405,11 @@ AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes
      - counter window
      - RW
      - 0 after the clear
-     - error count of ``{rank, device}`` at 0x800 + 4 x address, devices 0 to 19
+     - error count of ``{rank, device}`` at 0x800 + 4 x address, devices 0 to 19 (words of devices 20 to 31 are plain storage that the hardware never updates)
 
 Software may write map words only for ranks with no request in flight, for example to restore a paired rank after a power cycle. A register write that races the hardware's own update of a counter may be lost, and software clears counters only while idle. The map and counter windows share their RAM's single port with the hardware. A window access waits for a free cycle, and after 8 cycles of waiting it takes the next cycle, so it is never starved.
 
 Error counting
 --------------
 
-Every decoded line gives one error event for each device that it corrected with a nonzero value, an uncorrectable line none. Events coalesce per rank and device in a 4-entry buffer that updates the counter RAM with one read-modify-write every two cycles. The events of one cycle are taken in the order subchannel 0 decoder, subchannel 1 decoder, paired decoder, and by increasing device within a line. An event adds to the entry of its rank and device, or takes a free entry, or is dropped when none is free. A dropped event increments ``LOST_COUNT`` and sets ``IRQ_STATUS[4]``. A counter saturates at 0xFFFFFFFF. When a count goes from below ``THRESHOLD`` to at least ``THRESHOLD``, a switch is requested for the rank and device.
+Devices are numbered 0 to 19 in a rank: subchannel 0's devices are 0 to 9 and subchannel 1's are 10 to 19, in both modes. Every decoded line gives one error event for each device that it corrected with a nonzero value, an uncorrectable line none. Events coalesce per rank and device in a 4-entry buffer that updates the counter RAM with one read-modify-write every two cycles. The events of one cycle are taken in the order subchannel 0 decoder, subchannel 1 decoder, paired decoder, and by increasing device within a line. An event adds to the entry of its rank and device, or takes a free entry, or is dropped when none is free. A dropped event increments ``LOST_COUNT`` and sets ``IRQ_STATUS[4]``. A counter saturates at 0xFFFFFFFF. When a count goes from below ``THRESHOLD`` to at least ``THRESHOLD``, a switch is requested for the rank and device.
