@@ -347,6 +347,28 @@ module unakite_lsc #(
   );
 
   // CONVERSION QUEUE, MAP AND SWITCH
+  logic        lookup_request;
+  logic [7:0]  lookup_address;
+  logic        lookup_grant;
+  logic [24:0] map_read_data;
+  logic        map_write_valid;
+  logic [7:0]  map_write_address;
+  logic [7:0]  stop_ranks;
+  logic        copy_active;
+  logic        copy_start;
+  logic [2:0]  copy_rank;
+  logic [4:0]  copy_bank;
+  logic [16:0] copy_row;
+  logic [6:0]  copy_column;
+  logic        copy_next_valid;
+  logic [4:0]  copy_next_bank;
+  logic [16:0] copy_next_row;
+  logic [6:0]  copy_next_column;
+  logic [4:0]  copy_device;
+  logic        copy_insert_valid;
+  logic        copy_insert_half;
+  logic        copy_insert_write;
+
   lsc_req_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_queue (
@@ -367,6 +389,8 @@ module unakite_lsc #(
     .alloc_write         (alloc_write),
     .alloc_slot          (alloc_slot),
     .request_slots_used  (request_slots_used),
+    .map_clear_busy      (map_clear_busy),
+    .counter_clear_busy  (counter_clear_busy),
     .credit_return       (credit_return),
     .pick_valid          (pick_valid),
     .pick_subchannels    (pick_subchannels),
@@ -383,6 +407,33 @@ module unakite_lsc #(
     .pick_buddy_id       (pick_buddy_id),
     .pick_device         (pick_device),
     .pick_copy           (pick_copy),
+    .lookup_request      (lookup_request),
+    .lookup_address      (lookup_address),
+    .lookup_grant        (lookup_grant),
+    .map_read_data       (map_read_data),
+    .map_write_valid     (map_write_valid),
+    .map_write_address   (map_write_address),
+    .stop_ranks          (stop_ranks),
+    .copy_active         (copy_active),
+    .copy_start          (copy_start),
+    .copy_rank           (copy_rank),
+    .copy_bank           (copy_bank),
+    .copy_row            (copy_row),
+    .copy_column         (copy_column),
+    .copy_next_valid     (copy_next_valid),
+    .copy_next_bank      (copy_next_bank),
+    .copy_next_row       (copy_next_row),
+    .copy_next_column    (copy_next_column),
+    .copy_device         (copy_device),
+    .copy_insert_valid   (copy_insert_valid),
+    .copy_insert_half    (copy_insert_half),
+    .copy_insert_write   (copy_insert_write)
+  );
+
+  lsc_switch_seq u_switch (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .cfg_copy_rows       (cfg_copy_rows),
     .cfg_copy_columns    (cfg_copy_columns),
     .cfg_copy_interval   (cfg_copy_interval),
@@ -400,7 +451,17 @@ module unakite_lsc #(
     .map_rsp_error       (map_rsp_error),
     .map_rsp_rdata       (map_rsp_rdata),
     .map_clear_busy      (map_clear_busy),
-    .counter_clear_busy  (counter_clear_busy),
+    .lookup_request      (lookup_request),
+    .lookup_address      (lookup_address),
+    .lookup_grant        (lookup_grant),
+    .map_read_data       (map_read_data),
+    .map_write_valid     (map_write_valid),
+    .map_write_address   (map_write_address),
+    .pick_valid          (pick_valid),
+    .pick_rank           (pick_rank),
+    .pick_merged         (pick_merged),
+    .pick_write          (pick_write),
+    .pick_copy           (pick_copy),
     .line0_valid         (line0_valid),
     .line0_rank          (line0_rank),
     .line1_valid         (line1_valid),
@@ -408,22 +469,37 @@ module unakite_lsc #(
     .line2_valid         (line2_valid),
     .line2_rank          (line2_rank),
     .write_done0_valid   (write_done0_valid),
-    .write_done0_slot    (write_done0_slot),
     .write_done0_rank    (write_done0_rank),
     .write_done1_valid   (write_done1_valid),
-    .write_done1_slot    (write_done1_slot),
     .write_done1_rank    (write_done1_rank),
     .copy_line_valid     (copy_line_valid),
     .copy_line_slot      (copy_line_slot),
     .copy_line_error     (copy_line_error),
+    .copy_read_valid     (copy_read_valid),
+    .copy_read_slot      (copy_read_slot),
+    .stop_ranks          (stop_ranks),
+    .copy_active         (copy_active),
+    .copy_start          (copy_start),
+    .copy_rank           (copy_rank),
+    .copy_bank           (copy_bank),
+    .copy_row            (copy_row),
+    .copy_column         (copy_column),
+    .copy_next_valid     (copy_next_valid),
+    .copy_next_bank      (copy_next_bank),
+    .copy_next_row       (copy_next_row),
+    .copy_next_column    (copy_next_column),
+    .copy_device         (copy_device),
+    .copy_insert_valid   (copy_insert_valid),
+    .copy_insert_half    (copy_insert_half),
+    .copy_insert_write   (copy_insert_write),
     .switch_status       (switch_status),
     .copy_position       (copy_position),
     .poison_address      (poison_address),
     .second_device       (second_device),
+    .event_crossing      (event_crossing),
     .event_copy_done     (event_copy_done),
     .event_second_device (event_second_device),
-    .event_poison        (event_poison),
-    .event_crossing      (event_crossing)
+    .event_poison        (event_poison)
   );
 
   // SCHEDULER INTERFACE AND READ RETURN
