@@ -75,7 +75,6 @@ module lsc_req_queue #(
   localparam int INDEX_WIDTH     = $clog2(QUEUE_DEPTH);
   localparam int PARK_WIDTH      = $clog2(REQUEST_ENTRIES);
   localparam int COUNT_WIDTH     = $clog2(QUEUE_DEPTH + 1);
-  localparam int TREE_SIZE       = 2 ** INDEX_WIDTH;
 
   // HEADER SKID
   logic        accept;
@@ -132,8 +131,8 @@ module lsc_req_queue #(
   end
 
   // ENTRY PAYLOAD
-  logic                   entry_write [QUEUE_DEPTH];
-  logic                   entry_half  [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [QUEUE_DEPTH-1:0] entry_half;
   logic [2:0]             entry_rank  [QUEUE_DEPTH];
   logic [4:0]             entry_bank  [QUEUE_DEPTH];
   logic [16:0]            entry_row   [QUEUE_DEPTH];
@@ -228,12 +227,15 @@ module lsc_req_queue #(
   end
 
   // PARKED HEADERS
+  // Every skid header is pushed. When the queue of parked headers is empty
+  // and the skid header moves on at once, it is pushed and popped together.
   logic [INDEX_WIDTH-1:0] park_entry [2**PARK_WIDTH];
   logic [PARK_WIDTH-1:0]  park_head;
   logic [PARK_WIDTH-1:0]  park_tail;
   logic [COUNT_WIDTH-1:0] park_count;
   logic                   park_push;
   logic                   park_pop;
+  logic [INDEX_WIDTH-1:0] parked_entry;
   logic                   source_parked;
   logic                   source_valid;
   logic [INDEX_WIDTH-1:0] source_entry;
@@ -248,19 +250,31 @@ module lsc_req_queue #(
 
   assign source_parked = (park_count != '0);
   assign source_valid  = source_parked | skid_valid;
-  assign source_entry  = source_parked ? park_entry[park_head] : alloc_entry;
-  assign park_push     = skid_valid & ~(advance & ~source_parked);
-  assign park_pop      = advance & source_parked;
+  assign parked_entry  = park_entry[park_head];
+  assign source_entry  = source_parked ? parked_entry : alloc_entry;
+  assign park_push     = skid_valid;
+  assign park_pop      = advance;
 
   always_comb begin
     if (source_parked) begin
-      source_write = entry_write[source_entry];
-      source_tag   = entry_tag[source_entry];
-      source_rank  = entry_rank[source_entry];
-      source_bank  = entry_bank[source_entry];
-      source_row   = entry_row[source_entry];
-      source_col   = entry_col[source_entry];
-      source_half  = entry_half[source_entry];
+      source_write = 1'b0;
+      source_tag   = '0;
+      source_rank  = '0;
+      source_bank  = '0;
+      source_row   = '0;
+      source_col   = '0;
+      source_half  = 1'b0;
+      for (int i = 0; i < REQUEST_ENTRIES; i++) begin
+        if (parked_entry == INDEX_WIDTH'(i)) begin
+          source_write = entry_write[i];
+          source_tag   = entry_tag[i];
+          source_rank  = entry_rank[i];
+          source_bank  = entry_bank[i];
+          source_row   = entry_row[i];
+          source_col   = entry_col[i];
+          source_half  = entry_half[i];
+        end
+      end
     end else begin
       source_write = skid_write;
       source_tag   = skid_tag;
@@ -419,6 +433,7 @@ module lsc_req_queue #(
   logic                   insert_any;
   logic [INDEX_WIDTH-1:0] insert_entry;
   logic [QUEUE_DEPTH-1:0] insert_vector;
+  logic                   insert_write;
   logic                   insert_half;
   logic [2:0]             insert_rank;
   logic [4:0]             insert_bank;
@@ -435,6 +450,7 @@ module lsc_req_queue #(
 
   always_comb begin
     if (insert_copy) begin
+      insert_write   = copy_insert_write;
       insert_half    = copy_insert_half;
       insert_rank    = copy_rank;
       insert_bank    = copy_bank;
@@ -444,6 +460,7 @@ module lsc_req_queue #(
       insert_blocked = 1'b0;
       insert_device  = copy_device;
     end else begin
+      insert_write   = stage_write;
       insert_half    = stage_half;
       insert_rank    = stage_rank;
       insert_bank    = stage_bank;
@@ -466,16 +483,19 @@ module lsc_req_queue #(
   logic [QUEUE_DEPTH-1:0] entry_blocked;
   logic [QUEUE_DEPTH-1:0] entry_paired;
   logic [4:0]             entry_device [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] depends      [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_copy;
   logic [QUEUE_DEPTH-1:0] match_position;
   logic [QUEUE_DEPTH-1:0] match_next;
   logic [QUEUE_DEPTH-1:0] leave;
-  logic [7:0]             stop_held;
+  logic [QUEUE_DEPTH-1:0] same_pair;
+
+  assign entry_copy = {2'b11, {REQUEST_ENTRIES{1'b0}}};
 
   always_comb begin
     for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      same_line[j] = entry_valid[j] & (entry_rank[j] == insert_rank) & (entry_bank[j] == insert_bank)
-                   & (entry_row[j] == insert_row) & (entry_col[j] == insert_col) & (entry_half[j] == insert_half);
+      same_pair[j] = (entry_rank[j] == insert_rank) & (entry_bank[j] == insert_bank)
+                   & (entry_row[j] == insert_row) & (entry_col[j] == insert_col);
+      same_line[j] = entry_valid[j] & same_pair[j] & (entry_half[j] == insert_half);
     end
   end
 
@@ -492,18 +512,301 @@ module lsc_req_queue #(
     end
   end
 
+  // AGE AND COLUMN PAIR MATRICES
+  // One flop a pair of entries holds which of the two was inserted first and
+  // another whether both are in one column pair. Both are written when either
+  // entry is inserted and are read only while both are valid.
+  logic [QUEUE_DEPTH-1:0] older      [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] pair_match [QUEUE_DEPTH];
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_matrix_row
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_matrix_column
+      if (i < j) begin : g_stored
+        logic first;
+        logic together;
+
+        always_ff @(posedge clk) begin
+          if (insert_vector[i]) begin
+            first    <= 1'b0;
+            together <= same_pair[j];
+          end else if (insert_vector[j]) begin
+            first    <= 1'b1;
+            together <= same_pair[i];
+          end
+        end
+
+        assign older[i][j]      = ~first;
+        assign older[j][i]      = first;
+        assign pair_match[i][j] = together;
+        assign pair_match[j][i] = together;
+      end else if (i == j) begin : g_diagonal
+        assign older[i][i]      = 1'b0;
+        assign pair_match[i][i] = 1'b0;
+      end
+    end
+  end
+
+  // Same line and buddy relations of the queued entries
+  logic [QUEUE_DEPTH-1:0] line_before [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] buddy       [QUEUE_DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        line_before[i][j] = pair_match[i][j] & (entry_half[i] == entry_half[j]) & older[i][j];
+        buddy[i][j]       = pair_match[i][j] & (entry_half[i] != entry_half[j])
+                          & (entry_write[i] == entry_write[j]) & (entry_copy[i] == entry_copy[j]);
+      end
+    end
+  end
+
+  // PICK
+  // Readiness, the oldest ready entry and the oldest ready independent entry
+  // of each half are registers, computed for the next cycle with this cycle's
+  // pick. The pick itself only chooses among them by the credits.
+  logic [QUEUE_DEPTH-1:0] ready;
+  logic [QUEUE_DEPTH-1:0] oldest;
+  logic [QUEUE_DEPTH-1:0] oldest_half0;
+  logic [QUEUE_DEPTH-1:0] oldest_half1;
+  logic [QUEUE_DEPTH-1:0] has_buddy;
+  logic [5:0]             credit_count [2];
+  logic [1:0]             credit_nonzero;
+  logic [1:0]             credits_available;
+  logic                   oldest_paired;
+  logic                   oldest_independent0;
+  logic                   oldest_independent1;
+  logic                   take_oldest;
+  logic                   take_half0;
+  logic                   take_half1;
+  logic                   merged;
+  logic [QUEUE_DEPTH-1:0] buddy_pick;
+
+  assign credits_available = credit_nonzero | credit_return;
+
+  assign oldest_paired       = |(oldest & entry_paired);
+  assign oldest_independent0 = |(oldest & ~entry_paired & ~entry_half);
+  assign oldest_independent1 = |(oldest & ~entry_paired & entry_half);
+
+  // The oldest ready entry reserves the subchannels it lacks credits on, so
+  // the only other pick is an independent entry of the other half.
+  assign take_oldest = (oldest_paired & credits_available[0] & credits_available[1])
+                     | (oldest_independent0 & credits_available[0])
+                     | (oldest_independent1 & credits_available[1]);
+  assign take_half1  = oldest_independent0 & ~credits_available[0] & credits_available[1] & (|oldest_half1);
+  assign take_half0  = oldest_independent1 & ~credits_available[1] & credits_available[0] & (|oldest_half0);
+  assign merged      = take_oldest & oldest_paired & (|(oldest & has_buddy));
+
+  always_comb begin
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      buddy_pick[j] = 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        buddy_pick[j] = buddy_pick[j] | (oldest[i] & buddy[i][j]);
+      end
+      buddy_pick[j] = buddy_pick[j] & ready[j] & entry_paired[j] & oldest_paired;
+    end
+  end
+
+  assign leave = ({QUEUE_DEPTH{take_oldest}} & (oldest | buddy_pick))
+               | ({QUEUE_DEPTH{take_half0}} & oldest_half0)
+               | ({QUEUE_DEPTH{take_half1}} & oldest_half1);
+
+  assign flip = take_oldest & ((oldest[COPY_ENTRY] & entry_write[COPY_ENTRY])
+                             | (oldest[COPY_ENTRY+1] & entry_write[COPY_ENTRY+1]));
+
+  // PICK OUTPUTS
+  // Each candidate's fields are selected by its one-hot vector, and the
+  // credits then choose among the candidates.
+  logic        oldest_write;
+  logic [2:0]  oldest_rank;
+  logic [4:0]  oldest_bank;
+  logic [16:0] oldest_row;
+  logic [6:0]  oldest_col;
+  logic        oldest_half;
+  logic [5:0]  oldest_slot;
+  logic [4:0]  oldest_device;
+  logic        half0_write;
+  logic [2:0]  half0_rank;
+  logic [4:0]  half0_bank;
+  logic [16:0] half0_row;
+  logic [6:0]  half0_col;
+  logic [5:0]  half0_slot;
+  logic        half1_write;
+  logic [2:0]  half1_rank;
+  logic [4:0]  half1_bank;
+  logic [16:0] half1_row;
+  logic [6:0]  half1_col;
+  logic [5:0]  half1_slot;
+  logic [5:0]  buddy_slot;
+
+  always_comb begin
+    oldest_write  = 1'b0;
+    oldest_rank   = '0;
+    oldest_bank   = '0;
+    oldest_row    = '0;
+    oldest_col    = '0;
+    oldest_half   = 1'b0;
+    oldest_slot   = '0;
+    oldest_device = '0;
+    half0_write   = 1'b0;
+    half0_rank    = '0;
+    half0_bank    = '0;
+    half0_row     = '0;
+    half0_col     = '0;
+    half0_slot    = '0;
+    half1_write   = 1'b0;
+    half1_rank    = '0;
+    half1_bank    = '0;
+    half1_row     = '0;
+    half1_col     = '0;
+    half1_slot    = '0;
+    buddy_slot    = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      oldest_write  = oldest_write | (oldest[i] & entry_write[i]);
+      oldest_rank   = oldest_rank | ({3{oldest[i]}} & entry_rank[i]);
+      oldest_bank   = oldest_bank | ({5{oldest[i]}} & entry_bank[i]);
+      oldest_row    = oldest_row | ({17{oldest[i]}} & entry_row[i]);
+      oldest_col    = oldest_col | ({7{oldest[i]}} & entry_col[i]);
+      oldest_half   = oldest_half | (oldest[i] & entry_half[i]);
+      oldest_slot   = oldest_slot | ({6{oldest[i]}} & entry_slot[i]);
+      oldest_device = oldest_device | ({5{oldest[i]}} & entry_device[i]);
+      half0_write   = half0_write | (oldest_half0[i] & entry_write[i]);
+      half0_rank    = half0_rank | ({3{oldest_half0[i]}} & entry_rank[i]);
+      half0_bank    = half0_bank | ({5{oldest_half0[i]}} & entry_bank[i]);
+      half0_row     = half0_row | ({17{oldest_half0[i]}} & entry_row[i]);
+      half0_col     = half0_col | ({7{oldest_half0[i]}} & entry_col[i]);
+      half0_slot    = half0_slot | ({6{oldest_half0[i]}} & entry_slot[i]);
+      half1_write   = half1_write | (oldest_half1[i] & entry_write[i]);
+      half1_rank    = half1_rank | ({3{oldest_half1[i]}} & entry_rank[i]);
+      half1_bank    = half1_bank | ({5{oldest_half1[i]}} & entry_bank[i]);
+      half1_row     = half1_row | ({17{oldest_half1[i]}} & entry_row[i]);
+      half1_col     = half1_col | ({7{oldest_half1[i]}} & entry_col[i]);
+      half1_slot    = half1_slot | ({6{oldest_half1[i]}} & entry_slot[i]);
+      buddy_slot    = buddy_slot | ({6{buddy_pick[i]}} & entry_slot[i]);
+    end
+  end
+
+  assign pick_valid          = take_oldest | take_half0 | take_half1;
+  assign pick_subchannels[0] = (take_oldest & (oldest_paired | oldest_independent0)) | take_half0;
+  assign pick_subchannels[1] = (take_oldest & (oldest_paired | oldest_independent1)) | take_half1;
+  assign pick_write          = (take_oldest & oldest_write) | (take_half0 & half0_write) | (take_half1 & half1_write);
+  assign pick_rank           = ({3{take_oldest}} & oldest_rank) | ({3{take_half0}} & half0_rank)
+                             | ({3{take_half1}} & half1_rank);
+  assign pick_bank           = ({5{take_oldest}} & oldest_bank) | ({5{take_half0}} & half0_bank)
+                             | ({5{take_half1}} & half1_bank);
+  assign pick_row            = ({17{take_oldest}} & oldest_row) | ({17{take_half0}} & half0_row)
+                             | ({17{take_half1}} & half1_row);
+  assign pick_col            = ({7{take_oldest}} & oldest_col) | ({7{take_half0}} & half0_col)
+                             | ({7{take_half1}} & half1_col);
+  assign pick_half           = (take_oldest & oldest_half & ~merged) | take_half1;
+  assign pick_paired         = take_oldest & oldest_paired;
+  assign pick_bc8            = take_oldest & oldest_paired & ~merged;
+  assign pick_merged         = merged;
+  assign pick_id             = (merged & oldest_half) ? buddy_slot
+                             : (({6{take_oldest}} & oldest_slot) | ({6{take_half0}} & half0_slot)
+                               | ({6{take_half1}} & half1_slot));
+  assign pick_buddy_id       = oldest_half ? oldest_slot : buddy_slot;
+  assign pick_device         = {5{take_oldest & oldest_paired}} & oldest_device;
+  assign pick_copy           = (take_oldest & (oldest[COPY_ENTRY] | oldest[COPY_ENTRY+1]))
+                             | (take_half0 & oldest_half0[COPY_ENTRY]) | (take_half1 & oldest_half1[COPY_ENTRY+1]);
+
+  // NEXT ENTRY STATE
+  // Queued entries and the inserted entry are computed apart. The inserted
+  // entry is the youngest, so it never changes which queued entry is oldest,
+  // and its late map word reaches only its own bits.
+  logic [QUEUE_DEPTH-1:0] valid_next;
+  logic [QUEUE_DEPTH-1:0] blocked_next;
+  logic [QUEUE_DEPTH-1:0] paired_next;
+  logic [QUEUE_DEPTH-1:0] keep_blocked;
+  logic [QUEUE_DEPTH-1:0] keep_paired;
+  logic [QUEUE_DEPTH-1:0] keep_ready;
+  logic [QUEUE_DEPTH-1:0] keep_half0;
+  logic [QUEUE_DEPTH-1:0] keep_half1;
+  logic [QUEUE_DEPTH-1:0] insert_buddy;
+  logic [QUEUE_DEPTH-1:0] ready_next;
+  logic [QUEUE_DEPTH-1:0] oldest_next;
+  logic [QUEUE_DEPTH-1:0] oldest_half0_next;
+  logic [QUEUE_DEPTH-1:0] oldest_half1_next;
+  logic [QUEUE_DEPTH-1:0] has_buddy_next;
+  logic                   copy_pair_next;
+  logic                   insert_ready;
+  logic                   insert_stop;
+  logic                   insert_waits;
+
+  assign valid_next     = (entry_valid & ~leave) | insert_vector;
+  assign copy_pair_next = valid_next[COPY_ENTRY] & valid_next[COPY_ENTRY+1];
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (flip && entry_blocked[i]) begin
+        keep_blocked[i] = 1'b0;
+        keep_paired[i]  = 1'b1;
+      end else begin
+        keep_blocked[i] = entry_blocked[i] | (flip & match_next[i]) | (copy_start & match_position[i]);
+        keep_paired[i]  = entry_paired[i];
+      end
+      blocked_next[i] = insert_vector[i] ? insert_blocked : keep_blocked[i];
+      paired_next[i]  = insert_vector[i] ? insert_paired : keep_paired[i];
+    end
+  end
+
+  // An entry waits for older entries to its line that stay queued. A copy
+  // entry does not wait for request entries that the copy blocks.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      keep_ready[i] = entry_valid[i] & ~leave[i] & ~keep_blocked[i] & ~stop_ranks[entry_rank[i]]
+                    & ~(|(line_before[i] & entry_valid & ~leave & ~(entry_copy[i] ? keep_blocked : '0)))
+                    & (~(entry_copy[i] & entry_write[i]) | copy_pair_next);
+      keep_half0[i] = keep_ready[i] & ~keep_paired[i] & ~entry_half[i];
+      keep_half1[i] = keep_ready[i] & ~keep_paired[i] & entry_half[i];
+      insert_buddy[i] = same_pair[i] & (entry_half[i] != insert_half) & (entry_write[i] == insert_write)
+                      & (entry_copy[i] == insert_copy);
+    end
+  end
+
+  assign insert_stop  = stop_ranks[insert_rank];
+  assign insert_waits = |(same_line & ~leave & ~(insert_copy ? keep_blocked : '0));
+  assign insert_ready = ~insert_waits & ~insert_blocked & ~insert_stop
+                      & (~(insert_copy & copy_insert_write) | copy_pair_next);
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (insert_vector[i]) begin
+        ready_next[i]        = insert_ready;
+        oldest_next[i]       = insert_ready & ~(|keep_ready);
+        oldest_half0_next[i] = insert_ready & ~insert_paired & ~insert_half & ~(|keep_half0);
+        oldest_half1_next[i] = insert_ready & ~insert_paired & insert_half & ~(|keep_half1);
+        has_buddy_next[i]    = |(insert_buddy & keep_ready & keep_paired);
+      end else begin
+        ready_next[i]        = keep_ready[i];
+        oldest_next[i]       = keep_ready[i] & ~(|(keep_ready & older[i]));
+        oldest_half0_next[i] = keep_half0[i] & ~(|(keep_half0 & older[i]));
+        oldest_half1_next[i] = keep_half1[i] & ~(|(keep_half1 & older[i]));
+        has_buddy_next[i]    = (|(buddy[i] & keep_ready & keep_paired))
+                             | (insert_any & insert_buddy[i] & insert_ready & insert_paired);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       entry_blocked <= '0;
+      entry_paired  <= '0;
+      ready         <= '0;
+      oldest        <= '0;
+      oldest_half0  <= '0;
+      oldest_half1  <= '0;
+      has_buddy     <= '0;
       occupied      <= '0;
-      stop_held     <= '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        depends[i] <= '0;
-      end
     end else begin
-      stop_held   <= stop_ranks;
-      entry_valid <= (entry_valid & ~leave) | insert_vector;
+      entry_valid   <= valid_next;
+      entry_blocked <= blocked_next;
+      entry_paired  <= paired_next;
+      ready         <= ready_next;
+      oldest        <= oldest_next;
+      oldest_half0  <= oldest_half0_next;
+      oldest_half1  <= oldest_half1_next;
+      has_buddy     <= has_buddy_next;
       for (int i = 0; i < REQUEST_ENTRIES; i++) begin
         if (skid_valid && alloc_entry == INDEX_WIDTH'(i)) begin
           occupied[i] <= 1'b1;
@@ -511,208 +814,41 @@ module lsc_req_queue #(
           occupied[i] <= 1'b0;
         end
       end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        depends[i] <= (insert_vector[i] ? same_line : depends[i]) & ~leave;
-        if (insert_vector[i]) begin
-          entry_blocked[i] <= insert_blocked;
-        end else if (flip && entry_blocked[i]) begin
-          entry_blocked[i] <= 1'b0;
-        end else if (flip && match_next[i]) begin
-          entry_blocked[i] <= 1'b1;
-        end else if (copy_start && match_position[i]) begin
-          entry_blocked[i] <= 1'b1;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (!rst_n) begin
-        entry_paired[i] <= 1'b0;
-      end else if (insert_vector[i]) begin
-        entry_paired[i] <= insert_paired;
+      if (insert_vector[i]) begin
         entry_device[i] <= insert_device;
       end else if (flip && entry_blocked[i]) begin
-        entry_paired[i] <= 1'b1;
         entry_device[i] <= copy_device;
       end
     end
   end
 
-  // READY ENTRIES
-  // A copy entry does not wait for older request entries that the copy blocks.
-  logic [QUEUE_DEPTH-1:0] ready;
-  logic                   copy_pair_in;
+  // CREDITS
+  logic [1:0] used;
+  logic [5:0] credit_next [2];
 
-  assign copy_pair_in = entry_valid[COPY_ENTRY] & entry_valid[COPY_ENTRY+1];
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (i >= COPY_ENTRY) begin
-        ready[i] = entry_valid[i] & ~(|(depends[i] & ~entry_blocked)) & ~stop_held[entry_rank[i]]
-                 & (~entry_write[i] | copy_pair_in);
-      end else begin
-        ready[i] = entry_valid[i] & ~(|depends[i]) & ~entry_blocked[i] & ~stop_held[entry_rank[i]];
-      end
-    end
-  end
-
-  // ENTRY AGE
-  logic [QUEUE_DEPTH-1:0][INDEX_WIDTH-1:0] entry_age;
-  logic [COUNT_WIDTH-1:0]                  valid_count;
-
-  function automatic logic [INDEX_WIDTH:0] oldest_of(
-    input logic [QUEUE_DEPTH-1:0]                  candidates,
-    input logic [QUEUE_DEPTH-1:0][INDEX_WIDTH-1:0] ages
-  );
-    logic [TREE_SIZE-1:0]                  padded;
-    logic [2*TREE_SIZE-1:0]                node_valid;
-    logic [2*TREE_SIZE-1:0][INDEX_WIDTH-1:0] node_index;
-    logic [2*TREE_SIZE-1:0][INDEX_WIDTH-1:0] node_age;
-    logic                                  take_right;
-
-    padded     = TREE_SIZE'(candidates);
-    node_valid = '0;
-    node_index = '0;
-    node_age   = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      node_valid[TREE_SIZE+i] = padded[i];
-      node_index[TREE_SIZE+i] = INDEX_WIDTH'(i);
-      node_age[TREE_SIZE+i]   = ages[i];
-    end
-    for (int n = TREE_SIZE - 1; n >= 1; n--) begin
-      take_right    = node_valid[2*n+1] & (~node_valid[2*n] | (node_age[2*n+1] < node_age[2*n]));
-      node_valid[n] = node_valid[2*n] | node_valid[2*n+1];
-      node_index[n] = take_right ? node_index[2*n+1] : node_index[2*n];
-      node_age[n]   = take_right ? node_age[2*n+1] : node_age[2*n];
-    end
-    return {node_valid[1], node_index[1]};
-  endfunction
-
-  // PICK
-  // The oldest ready entry reserves the subchannels it lacks credits on, and
-  // a younger entry may only go on a subchannel that is not reserved.
-  logic [5:0]             credit_count [2];
-  logic [1:0]             credits_available;
-  logic [1:0]             need         [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] met;
-  logic [QUEUE_DEPTH-1:0] others;
-  logic                   oldest_valid;
-  logic [INDEX_WIDTH-1:0] oldest_entry;
-  logic                   other_valid;
-  logic [INDEX_WIDTH-1:0] other_entry;
-  logic                   oldest_met;
-  logic [1:0]             reserved;
-  logic                   pick_found;
-  logic [INDEX_WIDTH-1:0] pick_entry;
-
-  assign credits_available[0] = (credit_count[0] != 6'd0) | credit_return[0];
-  assign credits_available[1] = (credit_count[1] != 6'd0) | credit_return[1];
+  assign used[0] = (take_oldest & (oldest_paired | oldest_independent0)) | take_half0;
+  assign used[1] = (take_oldest & (oldest_paired | oldest_independent1)) | take_half1;
 
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      need[i] = entry_paired[i] ? 2'b11 : (entry_half[i] ? 2'b10 : 2'b01);
-      met[i]  = ((need[i] & ~credits_available) == 2'b00);
+    for (int n = 0; n < 2; n++) begin
+      credit_next[n] = credit_count[n] + 6'(credit_return[n]) - 6'(used[n]);
     end
   end
-
-  assign {oldest_valid, oldest_entry} = oldest_of(ready, entry_age);
-  assign oldest_met                   = met[oldest_entry];
-  assign reserved                     = oldest_met ? 2'b00 : need[oldest_entry];
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      others[i] = ready[i] & met[i] & ((need[i] & reserved) == 2'b00);
-    end
-  end
-
-  assign {other_valid, other_entry} = oldest_of(others, entry_age);
-  assign pick_found                 = oldest_valid & (oldest_met | other_valid);
-  assign pick_entry                 = oldest_met ? oldest_entry : other_entry;
-
-  // BUDDY MERGE
-  logic [QUEUE_DEPTH-1:0] buddy_match;
-  logic                   pick_is_copy;
-  logic                   merged;
-  logic [INDEX_WIDTH-1:0] buddy_entry;
-
-  assign pick_is_copy = (pick_entry >= INDEX_WIDTH'(COPY_ENTRY));
-
-  always_comb begin
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      buddy_match[j] = ready[j] & entry_paired[j] & (entry_write[j] == entry_write[pick_entry])
-                     & ((j >= COPY_ENTRY) == pick_is_copy) & (entry_half[j] != entry_half[pick_entry])
-                     & (entry_rank[j] == entry_rank[pick_entry]) & (entry_bank[j] == entry_bank[pick_entry])
-                     & (entry_row[j] == entry_row[pick_entry]) & (entry_col[j] == entry_col[pick_entry]);
-    end
-  end
-
-  always_comb begin
-    buddy_entry = '0;
-    for (int j = QUEUE_DEPTH - 1; j >= 0; j--) begin
-      if (buddy_match[j]) begin
-        buddy_entry = INDEX_WIDTH'(j);
-      end
-    end
-  end
-
-  assign merged = pick_found & entry_paired[pick_entry] & (|buddy_match);
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      leave[i] = pick_found & ((pick_entry == INDEX_WIDTH'(i)) | (merged & (buddy_entry == INDEX_WIDTH'(i))));
-    end
-  end
-
-  assign flip = pick_found & pick_is_copy & entry_write[pick_entry];
-
-  // PICK OUTPUTS
-  assign pick_valid       = pick_found;
-  assign pick_subchannels = pick_found ? need[pick_entry] : 2'b00;
-  assign pick_write       = entry_write[pick_entry];
-  assign pick_rank        = entry_rank[pick_entry];
-  assign pick_bank        = entry_bank[pick_entry];
-  assign pick_row         = entry_row[pick_entry];
-  assign pick_col         = entry_col[pick_entry];
-  assign pick_half        = entry_half[pick_entry] & ~merged;
-  assign pick_paired      = entry_paired[pick_entry];
-  assign pick_bc8         = entry_paired[pick_entry] & ~merged;
-  assign pick_merged      = merged;
-  assign pick_id          = (merged & entry_half[pick_entry]) ? entry_slot[buddy_entry] : entry_slot[pick_entry];
-  assign pick_buddy_id    = entry_half[pick_entry] ? entry_slot[pick_entry] : entry_slot[buddy_entry];
-  assign pick_device      = entry_paired[pick_entry] ? entry_device[pick_entry] : 5'd0;
-  assign pick_copy        = pick_is_copy;
-
-  // AGE AND CREDIT UPDATE
-  logic [1:0]             leave_count;
-  logic [INDEX_WIDTH-1:0] pick_age;
-  logic [INDEX_WIDTH-1:0] buddy_age;
-  logic [1:0]             used;
-
-  assign leave_count = 2'(pick_found) + 2'(merged);
-  assign pick_age    = entry_age[pick_entry];
-  assign buddy_age   = entry_age[buddy_entry];
-  assign used        = pick_found ? need[pick_entry] : 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_age       <= '0;
-      valid_count     <= '0;
       credit_count[0] <= 6'd0;
       credit_count[1] <= 6'd0;
+      credit_nonzero  <= 2'b00;
     end else begin
-      valid_count <= valid_count - COUNT_WIDTH'(leave_count) + COUNT_WIDTH'(insert_any);
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (insert_vector[i]) begin
-          entry_age[i] <= INDEX_WIDTH'(valid_count - COUNT_WIDTH'(leave_count));
-        end else begin
-          entry_age[i] <= entry_age[i] - INDEX_WIDTH'(pick_found & (pick_age < entry_age[i]))
-                                       - INDEX_WIDTH'(merged & (buddy_age < entry_age[i]));
-        end
-      end
       for (int n = 0; n < 2; n++) begin
-        credit_count[n] <= credit_count[n] + 6'(credit_return[n]) - 6'(used[n]);
+        credit_count[n]   <= credit_next[n];
+        credit_nonzero[n] <= (credit_next[n] != 6'd0);
       end
     end
   end
