@@ -39,7 +39,7 @@ Clocks and resets
 Each reset goes through a two-flop synchronizer on its own clock, so the logic behind it enters and leaves reset two cycles after the port. While ``test_mode`` is high the synchronizers are bypassed.
 
 Core reset alone
-   All traffic and configuration are dropped: the queue, the slot table, the credit counters (to zero), the completion buffer, the switch and copy state and every register return to their reset values. ``req_ready`` is low from the reset until the map and counter RAMs have been cleared, which takes 256 cycles after the reset ends. AXI accesses to any register are answered with SLVERR while the core is in reset, including an access that was in progress when the core reset was asserted. Accesses to the map and counter windows are answered with SLVERR until the clear is done. The ring is not reset.
+   A core reset must last at least 4 ``clk`` cycles. All traffic and configuration are dropped: the queue, the slot table, the credit counters (to zero), the completion buffer, the switch and copy state and every register return to their reset values. ``req_ready`` is low from the reset until the map and counter RAMs have been cleared, which takes 256 cycles after the reset ends. AXI accesses to any register are answered with SLVERR while the core is in reset, including an access that was in progress when the core reset was asserted. The AXI side is not in reset then, so it accepts the access and answers it. Accesses to the map and counter windows are answered with SLVERR until the clear is done. The ring is not reset.
 
 AXI reset alone
    The transfer in progress on the AXI4-Lite port is ended without a response, and the slave returns to idle. The core keeps running. A register access that had already been passed to the core completes there, and its result is dropped. The first access after the AXI reset ends is served normally. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI side is in reset.
@@ -71,7 +71,7 @@ Requests
 
 Two lines that differ only in ``req_half`` are buddies. The two buddies at one rank, bank, row and column form a column pair.
 
-``req_ready`` is a register output. It is high only when the core is out of reset, the RAM clear is done, and the queue and the completion buffer can take the request whatever happens in the next cycles. In particular it is high whenever the number of request entries in the queue plus the headers in flight towards it is at most ``QUEUE_DEPTH`` - 6, and the number of request completion slots in use (accepted and not yet completed) plus the headers in flight is at most 58. Otherwise it may be low. The bench and the reference model take transfers as they happen at the port.
+``req_ready`` is a register output. It is high when the request entries in use, plus the header in the skid, plus a transfer in the current cycle, are at most ``QUEUE_DEPTH`` - 3, the request slots in use plus the headers in flight plus that transfer are at most 61, and both RAM clears are done. It is high only when the core is out of reset, the RAM clear is done, and the queue and the completion buffer can take the request whatever happens in the next cycles. In particular it is high whenever the number of request entries in the queue plus the headers in flight towards it is at most ``QUEUE_DEPTH`` - 6, and the number of request completion slots in use (accepted and not yet completed) plus the headers in flight is at most 58. Otherwise it may be low. The bench and the reference model take transfers as they happen at the port.
 
 Every accepted request gets exactly one completion, in acceptance order.
 
@@ -91,7 +91,7 @@ Write data pull
      - in
      - the pulled line, exactly two cycles after the pull, in pull order
 
-Writes are not stored in the block. The line of a write command is pulled when the scheduler announces its DFI data cycle (see the scheduler link). The home agent must answer every pull with ``wd_rsp_valid`` exactly two cycles later. Byte n of a line is bits ``8n+7 : 8n``. The tag is the request's tag, so the home agent must hold a write's data until the write's completion.
+Writes are not stored in the block. A write completes (its slot is done) in the cycle after its line's last DFI cycle. The line of a write command is pulled when the scheduler announces its DFI data cycle (see the scheduler link). The home agent must answer every pull with ``wd_rsp_valid`` exactly two cycles later. Byte n of a line is bits ``8n+7 : 8n``. The tag is the request's tag, so the home agent must hold a write's data until the write's completion.
 
 Completions
 -----------
@@ -195,7 +195,7 @@ Command forms:
      - slot of the line
      - 1 on both
 
-Credits: the block holds one credit counter a subchannel (6 bits, zero at reset). A credit pulse in cycle c can be used by a pick in cycle c+1. A pick consumes one credit on each subchannel that its command uses (a merged pair one on each).
+Credits: the block holds one credit counter a subchannel (6 bits, zero at reset). The scheduler must never hold more than 63 credits with the block. A credit pulse in cycle c can be used by a pick in cycle c+1. A pick consumes one credit on each subchannel that its command uses (a merged pair one on each).
 
 Reads: the scheduler must raise ``schN_rd_issue`` with the command's id on every subchannel that the command uses, in the same cycle for a paired command. DRAM returns read data in issue order on each subchannel. The first DFI data cycle of a read must come at least 4 cycles after its issue notice. A paired command's data arrives in the same cycles on both subchannels.
 
@@ -250,7 +250,11 @@ An entry's mode is set at insertion from the map word and the copy position of t
 - mode paired: paired with the map's device f;
 - mode copying: rows below the row pointer are paired. In the row in copy, column pairs below the copy column are paired, the column pair in copy is blocked, and the rest is independent. Rows above the pointer are independent.
 
-A map write to the address of a header in the look-up stage makes it read the map again, so no header enters with a stale map word. An entry inserted in the cycle of a flip is flipped too.
+A map write to the address of a header in the look-up stage makes it read the map again, so no header enters with a stale map word. The header does not enter in that cycle, reads again at its next look-up and enters the cycle after. An entry inserted in the cycle of a flip is flipped too.
+
+The map RAM has one port. Its users, highest priority first, are: the clear, the copy's map write (in the cycle after a flip), the read of a rank's bank 0 word for a crossing or a ``SWITCH`` write, a window access that has waited 8 cycles, the switch's 32 map writes, the look-up, and a window access that has not yet waited 8 cycles.
+
+Only the bank at ``COPY_POSITION`` has a column pair in copy, and its mode follows the position. In the other copying banks of the rank, rows below the pointer are paired and the rest independent. When the last row of a bank is done, one map write sets the bank paired with the pointer at ``COPY_ROWS``. With ``COPY_ROWS`` below the device's rows (for tests), the rows beyond it count as paired without having been copied.
 
 In every cycle at most one entry is picked. An entry is ready when
 
@@ -261,7 +265,7 @@ In every cycle at most one entry is picked. An entry is ready when
 
 Its credit need is one credit on subchannel h for an independent entry of half h, and one on each subchannel for a paired entry. Let R be the oldest ready entry. If R's need is met, R is picked. Otherwise R reserves every subchannel in its need, and the pick is the oldest ready entry whose need is met and uses no reserved subchannel. This keeps a paired entry from being starved by younger independent picks.
 
-A paired pick P merges with its buddy B when B is ready, paired, of the same type (read or write) and of the same kind (request or copy). The merged command carries the half 0 line's slot as its id. A pick consumes its credits in the pick cycle.
+A paired pick P merges with its buddy B when B is ready, paired, of the same type (read or write) and of the same kind (request or copy). A copy write entry is ready only while both copy write entries are in the queue, so the copy's write is always merged. The merged command carries the half 0 line's slot as its id. A pick consumes its credits in the pick cycle.
 
 Requests to one line keep their order, because of rule 2 and because the scheduler never reorders commands to one line. Requests to different lines may be sent in any order that the rules above give; the reference model gives the exact order.
 
@@ -293,25 +297,25 @@ A switch is requested for a rank by a threshold crossing of one of its devices o
 
 Ranks are served one at a time, lowest pending rank first:
 
-1. Picking stops for rank r. Its entries stay in the queue and new requests to it are still accepted.
+1. Picking stops for rank r from the second cycle after its service starts, and the pending bit clears. Its entries stay in the queue and new requests to it are still accepted.
 2. The block waits until every command of rank r that was picked has completed its data transfer (a read line decoded, a write line sent on DFI).
-3. The 32 map words of rank r are written (copying, device f, row pointer 0), and picking resumes. The copy starts at bank 0, row 0, column 0.
+3. The 32 map words of rank r are written (copying, device f, row pointer 0), and picking resumes two cycles after the last write. The copy starts at bank 0, row 0, column 0, whose entries are blocked from the cycle the copy becomes active.
 
 The copy engine then walks the rank bank by bank, row by row (``COPY_ROWS``) and column by column (``COPY_COLUMNS``). For each column pair:
 
 1. The column pair becomes the one in copy: request entries to its lines are blocked, in the queue and at insertion.
-2. At least ``COPY_INTERVAL`` cycles after its previous insertion, the engine inserts two copy reads (half 0 with slot 62 on subchannel 0, half 1 with slot 63 on subchannel 1, independent), in two consecutive cycles.
+2. At least ``COPY_INTERVAL`` cycles after its previous insertion (there is no wait before the first reads), the engine inserts two copy reads (half 0 with slot 62 on subchannel 0, half 1 with slot 63 on subchannel 1, independent), in two consecutive cycles.
 3. Once both lines are in slots 62 and 63, and at least ``COPY_INTERVAL`` cycles after the reads, it inserts the two halves of the paired write, which merge at the pick.
-4. In the cycle the merged write is picked, every request entry of the column pair becomes paired with device f and is no longer blocked, and the next column pair becomes the one in copy. The engine waits until the write's data has been read from slots 62 and 63 before it inserts the next reads.
+4. In the cycle the merged write is picked, every request entry of the column pair becomes paired with device f and is no longer blocked, and the next column pair becomes the one in copy, blocked from the next cycle. The engine waits until the write's data has been read from slots 62 and 63 before it inserts the next reads.
 
-A copy line that was uncorrectable is written back poisoned (two check symbols other than f inverted in each codeword), so every later read of it reports an error. Its column pair's address is logged in ``POISON_ADDRESS`` and the poison interrupt is raised. After the last column of a row, the row pointer of the bank's map word is written. After the last row of a bank, the bank's mode becomes paired. After the last bank the copy-done interrupt is raised and the rank is paired.
+A copy line that was uncorrectable is written back poisoned (two check symbols other than f inverted in each codeword), so every later read of it reports an error. Its column pair's address is logged in ``POISON_ADDRESS`` and the poison interrupt is raised when the line arrives, once for each bad line. ``COPY_POSITION`` keeps the last column pair after the copy ends. A second-device request overwrites the rank's ``SECOND_DEVICE`` byte and raises the interrupt each time. After the last column of a row, the row pointer of the bank's map word is written. After the last row of a bank, the bank's mode becomes paired. After the last bank the copy-done interrupt is raised and the rank is paired.
 
 The copy uses the two completion slots 62 and 63, which requests never use, so it always has slots. It also has two queue entries that requests never use.
 
 Registers
 ---------
 
-AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes set, otherwise they are answered with SLVERR and change nothing. One access is served at a time. When a read and a write arrive in the same cycle the read is served first. Unmapped addresses answer SLVERR. Every register lives in the core domain.
+AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes set, otherwise they are answered with SLVERR and change nothing. An address that is not a multiple of 4 gets SLVERR. A write to a read-only register gets OKAY and changes nothing. Range checks take the whole 32-bit word. One access is served at a time, and a write's address and data are accepted together, once both are valid. When a read and a write arrive in the same cycle the read is served first. Unmapped addresses answer SLVERR. Every register lives in the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +374,7 @@ AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes
      - ``SWITCH``
      - WO
      - 0
-     - write [31] = 1 with [10:8] rank and [4:0] device (0 to 19, else SLVERR) to request a switch; reads as zero
+     - write [31] = 1 with [10:8] rank and [4:0] device (0 to 19, else SLVERR) to request a switch; a write with [31] = 0 does nothing; reads as zero
    * - 0x028
      - ``COPY_POSITION``
      - RO
