@@ -160,12 +160,21 @@ module lsc_regs (
 
   always_ff @(posedge rdata_clk) begin
     axi_rdata <= core_down ? 32'd0 : core_rdata;
-    axi_rresp <= response_error ? SLVERR : OKAY;
   end
 
+  // Responses are reset so that they are never unknown, even before the first transfer.
   always_ff @(posedge axi_clk) begin
-    if (write_response) begin
-      axi_bresp <= response_error ? SLVERR : OKAY;
+    if (!axi_rst_n) begin
+      axi_rresp <= OKAY;
+      axi_bresp <= OKAY;
+    end
+    else begin
+      if (read_response) begin
+        axi_rresp <= response_error ? SLVERR : OKAY;
+      end
+      if (write_response) begin
+        axi_bresp <= response_error ? SLVERR : OKAY;
+      end
     end
   end
 
