@@ -89,7 +89,7 @@ Poison
 Units
 -----
 
-Each unit is one module in a file of its name, with the prefix ``lsc_``. Sizes are at ``QUEUE_DEPTH`` = 32, the sizing parameter (24 to 48 allowed). The cell column is filled from the first synthesis, and the estimate that it replaces is under Main sizes and margins.
+Each unit is one module in a file of its name, with the prefix ``lsc_``. Sizes are at ``QUEUE_DEPTH`` = 24, the sizing parameter (24 to 48 allowed), chosen after the first synthesis as the depth nearest 50,000 cells (see the run record First synthesis and queue depth). The cell column is from the synthesis at depth 24, and the estimate that it replaces is under Main sizes and margins. The top level's own 6,976 cells are buffers and inverters that synthesis left between the units.
 
 .. list-table::
    :header-rows: 1
@@ -100,48 +100,48 @@ Each unit is one module in a file of its name, with the prefix ``lsc_``. Sizes a
      - cells (first synthesis)
    * - ``lsc_req_queue``
      - conversion queue: header skid, map look-up, insertion, one-cycle pick with credit check, merge and credit update
-     - 32 entries, age matrix, buddy matrix, same-line bits, credit counters, reservation, map RAM
-     - to be measured
+     - 24 entries (two kept for the copy), age matrix, buddy matrix, same-line bits, credit counters, reservation
+     - 11,534
    * - ``lsc_sched_if``
      - command registers, credit return, read and write notices, read-return order, DFI read input registers
      - slot table (id to tag, buddy slot, mode, erased device), read-return FIFO a subchannel
-     - to be measured
+     - 9,240
    * - ``lsc_wr_path``
      - write notice delay, write-data pull, staging, copy-data mux, both encoders, DFI write registers
      - notice delay line, two staged lines, response register
-     - to be measured
+     - 15,579
    * - ``lsc_dec_ind`` (x2)
      - RS(10,8) decoder, four codewords a cycle, one a subchannel
      - two pipeline stages
-     - to be measured
+     - 7,419 (both)
    * - ``lsc_dec_pair``
      - RS(20,16) erasure-and-error decoder, one line a cycle
      - four pipeline stages
-     - to be measured
+     - 13,562
    * - ``lsc_cpl_buf``
      - completion order, slot allocation, bypass for the oldest line, completion skid
      - 64 slots of tag and state in flops, line data in eight 64x64 macros, two staged lines
-     - to be measured
+     - 11,712
    * - ``lsc_err_count``
      - error events, coalescing, counter update, threshold compare, lost-event count
      - 4-entry event buffer, counter RAM
-     - to be measured
+     - 3,584
    * - ``lsc_switch_seq``
      - stop, drain, map update, background copy, poison log
      - pending ranks, outstanding commands a rank, copy position, second failed devices
-     - to be measured
+     - 1,968
    * - ``lsc_regs``
      - AXI4-Lite slave on ``axi_clk``, registers in the core domain
      - configuration, interrupt status and enables
-     - to be measured
+     - 698
    * - ``lsc_ring_stage`` (x2)
      - one mesh ring pipeline stage, 576 data bits and valid, no reset
      - 577 flops
-     - to be measured
+     - 1,733 (both)
    * - wrappers
      - ``lsc_ram_2p64x64``, ``lsc_ram_sp256x32``, ``lsc_clock_gate``, ``lsc_reset_sync``
      - none
-     - to be measured
+     - counted in their units (reset synchronizers 6)
 
 SRAMs, clock gates and synchronizers are only instantiated through these wrappers. A register group with an enable of more than about 8 bits is gated through ``lsc_clock_gate``, and small control flops use plain enables.
 

@@ -1,6 +1,6 @@
 // Conversion queue with header skid, map look-up, insertion and the one-cycle pick.
 module lsc_req_queue #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

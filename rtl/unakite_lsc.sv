@@ -1,6 +1,6 @@
 // Adaptive double-device-correction lockstep controller for one DDR5 channel.
 module unakite_lsc #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -1,5 +1,5 @@
 module lsc_req_queue_tb #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 );
 
   localparam int SCHEDULER_SLOTS = 6;
