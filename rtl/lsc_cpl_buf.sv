@@ -227,6 +227,7 @@ module lsc_cpl_buf (
   logic [5:0]               tail;
   logic [5:0]               head;
   logic [6:0]               used;
+  logic                     completed;
   logic [SLOTS-1:0]         slot_live;
   logic [SLOTS-1:0]         slot_ready;
   logic [SLOTS-1:0]         slot_error;
@@ -251,7 +252,18 @@ module lsc_cpl_buf (
       if (issue) begin
         head <= (head == 6'(LAST_SLOT)) ? 6'd0 : head + 6'd1;
       end
-      used <= used + 7'(alloc_valid) - 7'(bypass_accept);
+      used <= used + 7'(alloc_valid) - 7'(completed);
+    end
+  end
+
+  // A request slot counts as used until its completion has been taken at the
+  // port, one cycle late, so at most 62 requests are ever outstanding there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completed <= 1'b0;
+    end
+    else begin
+      completed <= cpl_valid & cpl_ready;
     end
   end
 
