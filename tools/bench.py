@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run each plusargs entry of the top bench, as sign-off does.")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--log-dir", required=True)
+    parser.add_argument("--library", action="append", default=[], help="cell and macro models")
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+    bench = design["bench"]
+    os.makedirs(args.log_dir, exist_ok=True)
+    file_list = os.path.join(args.log_dir, "bench.f")
+    with open(file_list, "w") as out:
+        for path in design["files"] + bench["files"]:
+            out.write(path + "\n")
+
+    period = design["clocks"][0]["period_ns"]
+    passed, failed = 0, 0
+    for entry in bench["plusargs"]:
+        words = entry.split()
+        name = ",".join(word.lstrip("+") for word in words)
+        log = os.path.join(args.log_dir, name.replace("=", "_").replace(",", "_") + ".log")
+        command = ["poppy", "sim", "-f", file_list, "--top", bench["top"], "--seed", "1"]
+        command += [word for library in args.library for word in ("-v", library)]
+        command += words + [f"+period_ns={period}"]
+        with open(log, "w") as out:
+            try:
+                status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                status = "timeout"
+        # As in sign-off, the last line must be BENCH PASS.
+        lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
+        good = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
+        print(f"{'PASS' if good else 'FAIL'} {name} (exit {status}, log {log})")
+        passed += bool(good)
+        failed += not good
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed or not passed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,23 @@
+# The commands that the machine must have
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+# SYNTHESIS
+# $(call synthesize,RTL_FILES,LOG)
+synthesize = gatesyn tools/synth.tcl $(1) > $(2) 2>&1
+
+# PLACE AND ROUTE
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# SIMULATOR
+# Four-state simulation with the kit's cell models and our own macro models as
+# libraries. $(call simulate,FILE_LIST,LOG,PLUSARGS)
+simulate = poppy sim -f $(1) $(addprefix -v ,$(SIM_LIBRARIES)) --timescale 1ns/1ps --seed 1 --threads $(THREADS) $(3) > $(2) 2>&1
+
+# The top bench, once for each run that design.json lists.
+# $(call run_bench,LOG_DIR)
+run_bench = python3 tools/bench.py --log-dir $(1) $(addprefix --library ,$(SIM_LIBRARIES))
+
+# EQUIVALENCE
+# $(call prove_equal,NETLIST,SYNTHESIS_DIR,WORK_DIR)
+prove_equal = python3 tools/eqcheck/run_job.py --netlist $(1) --synth $(2) --work $(3) --threads $(THREADS)
