@@ -1,0 +1,332 @@
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build
+export THREADS PLATFORM_DIR BUILD_DIR
+
+include tools/tools.mk
+include tools/gate_sim.mk
+
+CONFIG = signoff/unakite_lsc.toml
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+SDC_FILES = constraints/func.sdc constraints/shift.sdc
+SIM_LIBRARIES = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v) $(wildcard tb/models/*.v)
+
+STAMPS = $(BUILD_DIR)/stamps
+SYNTH = $(BUILD_DIR)/synth
+PNR = $(BUILD_DIR)/pnr
+
+# Sign-off groups that CI runs on every landing
+CI_GROUPS ?= lock,design,bench
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan_swap global_place scan_stitch detail_place global_route \
+        cts route final views model unit bench xcheck ci signoff early equivalence \
+        check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
+        check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
+        xcheck-netlist own-checks
+
+all: global_route
+
+# CONTENT STAMPS
+# A stamp holds a hash of a step's inputs and is rewritten only when the hash
+# changes. Steps depend on stamps, so they rerun when the content of an input
+# changes and never for a date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(SYNTH)/unakite_lsc.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH)
+	$(call synthesize,$(RTL_FILES),$(SYNTH)/synth.log) || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@cat $(SYNTH)/cells_by_unit.txt
+
+synth: $(SYNTH)/unakite_lsc.v
+
+# PHYSICAL STAGES
+# Each stage is one script, run from the repository root. It reads IN_DB and
+# writes OUT_DB, with a DEF and a netlist of the same name beside it. Its
+# stamp also covers the files that every stage may source.
+FLOW_SHARED = flow/settings.tcl $(wildcard flow/closure.tcl tools/hooks/*.tcl)
+
+define physical_stage
+$(STAMPS)/$(1).sha: $(2) flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES) $(4) FORCE
+	$$(stamp)
+
+$(PNR)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(PNR)/logs $(PNR)/reports
+	IN_DB=$(2) OUT_DB=$$@ $$(call place_and_route,flow/$(1).tcl,$(PNR)/logs/$(1).log) \
+	  || { tail -30 $(PNR)/logs/$(1).log; exit 1; }
+
+$(3): $(PNR)/$(1).odb
+endef
+
+$(eval $(call physical_stage,1_floorplan,$(SYNTH)/unakite_lsc.v,floorplan))
+$(eval $(call physical_stage,2_scan_swap,$(PNR)/1_floorplan.odb,scan_swap))
+$(eval $(call physical_stage,3_global_place,$(PNR)/2_scan_swap.odb,global_place))
+$(eval $(call physical_stage,4_scan_stitch,$(PNR)/3_global_place.odb,scan_stitch))
+$(eval $(call physical_stage,5_detail_place,$(PNR)/4_scan_stitch.odb,detail_place))
+$(eval $(call physical_stage,6_global_route,$(PNR)/5_detail_place.odb,global_route))
+$(eval $(call physical_stage,7_cts,$(PNR)/6_global_route.odb,cts))
+$(eval $(call physical_stage,8_route,$(PNR)/7_cts.odb,route))
+$(eval $(call physical_stage,9_final,$(PNR)/8_route.odb,final,scripts/check_final.tcl))
+
+# GDS AND PICTURE
+# The GDS merge and the picture are KLayout scripts on the DEF.
+$(STAMPS)/9_final_gds.sha: $(PNR)/9_final.odb flow/gds.py FORCE
+	$(stamp)
+
+$(PNR)/9_final.gds: $(STAMPS)/9_final_gds.sha
+	GDS_DIR=$(PNR)/gds IN_DEF=$(PNR)/9_final.def OUT_GDS=$@ klayout -zz -r flow/gds.py \
+	  > $(PNR)/logs/gds.log 2>&1 || { tail -20 $(PNR)/logs/gds.log; exit 1; }
+
+final: $(PNR)/9_final.gds
+
+PICTURE_DEF ?= $(PNR)/9_final.def
+
+picture:
+	@mkdir -p $(BUILD_DIR)/pictures
+	IN_DEF=$(PICTURE_DEF) IMAGE=$(BUILD_DIR)/pictures/layout.png QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/layout_image.py
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, one session a
+# corner so that no corner's timing leaks into another's view.
+views: $(PNR)/9_final.odb
+	@mkdir -p $(BUILD_DIR)/views $(PNR)/logs
+	for corner in slow typical fast; do \
+	  CORNER=$$corner IN_DB=$(PNR)/9_final.odb OUT_DB=$(BUILD_DIR)/views/unakite_lsc \
+	    $(call place_and_route,flow/views.tcl,$(PNR)/logs/views_$$corner.log) || exit 1; \
+	done
+
+# The feed points of the bump array follow the outline and the M9 straps.
+bumps: $(PNR)/1_floorplan.odb
+	python3 scripts/power_sources.py $(PNR)/1_floorplan.def signoff/unakite_lsc.bumps.toml
+
+# CHECKS ON THE LAYOUT
+# CI takes the flow through global placement and the scan stitch that
+# follows it, and checks the stitched database: with the chains open, every
+# scan input would be an unconstrained endpoint and an undriven pin.
+CI_STAGES = 1_floorplan 2_scan_swap 3_global_place 4_scan_stitch
+CI_STAGE = 4_scan_stitch
+CI_DB = $(PNR)/$(CI_STAGE).odb
+
+# The placed design is read once for each mode, and its logs and reports are
+# then held to the faults that CI must stop on.
+MACRO_COUNT = 10
+STAGE_CHECK_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef fakeregfile_64x64.lef fakeram7_256x32.lef)
+
+check-stage-reports: $(CI_DB)
+	for mode in func shift; do \
+	  MODE=$$mode IN_DB=$(CI_DB) \
+	    $(call place_and_route,scripts/stage_checks.tcl,$(PNR)/logs/checks_$(CI_STAGE)_$$mode.log) || true; \
+	done
+	python3 scripts/check_stage_reports.py --pnr $(PNR) --macros $(MACRO_COUNT) \
+	  --checked $(CI_STAGE) $(addprefix --lef ,$(STAGE_CHECK_LEFS)) $(CI_STAGES)
+
+check-floorplan: $(CI_DB)
+	python3 scripts/check_floorplan.py $(PNR)/$(CI_STAGE).def
+
+equivalence: $(CI_DB) $(SYNTH)/unakite_lsc.v
+	$(call prove_equal,$(PNR)/$(CI_STAGE).v,$(SYNTH),$(BUILD_DIR)/equivalence)
+
+early: $(CI_DB)
+	signoff run $(CONFIG) --early $(PNR)/$(CI_STAGE).def
+
+# SIMULATION
+unit:
+	@mkdir -p $(BUILD_DIR)/unit
+	@failed=0; passed=0; \
+	for list in tests/unit/*.f; do \
+	  name=$$(basename $$list .f); \
+	  if $(call simulate,$$list,$(BUILD_DIR)/unit/$$name.log); then \
+	    echo "PASS $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name (log in $(BUILD_DIR)/unit/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+bench:
+	$(call run_bench,$(BUILD_DIR)/bench)
+
+# No control output may be unknown after reset, in four-state simulation.
+XCHECK = $(BUILD_DIR)/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK)
+	printf '%s\n' $(RTL_FILES) tests/xcheck/tb_xcheck.sv > $(XCHECK)/good.f
+	$(call simulate,$(XCHECK)/good.f,$(XCHECK)/good.log) || { tail -20 $(XCHECK)/good.log; exit 1; }
+	@tail -1 $(XCHECK)/good.log
+
+# OWN SIGN-OFF CHECKS
+# Targets of the specification that the sign-off command does not measure.
+# They read the final layout unless another netlist, DEF or report is given
+# on the command line.
+CHECKS = $(BUILD_DIR)/checks
+FINAL_NETLIST ?= $(PNR)/9_final.v
+FINAL_DEF ?= $(PNR)/9_final.def
+CHAIN_REPORT ?= $(PNR)/reports/4_scan_chains.rpt
+CLOCK_ARRIVALS ?= $(PNR)/reports/9_final_clock_arrivals.txt
+MACRO_MASTERS = fakeregfile_64x64 fakeram7_256x32
+CHECK_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACRO_MASTERS)))
+
+SLVT_LIMIT_PERCENT = 28
+UTILIZATION_MIN_PERCENT = 45
+UTILIZATION_MAX_PERCENT = 55
+
+# A tree balanced to 30 ps over every register keeps the port registers
+# within sign-off's window around their mean arrival.
+CLOCK_SKEW_PS = 30
+
+$(PNR)/%.v $(PNR)/%.def: $(PNR)/%.odb ;
+$(PNR)/reports/4_scan_chains.rpt: $(PNR)/4_scan_stitch.odb ;
+$(PNR)/reports/9_final_clock_arrivals.txt: $(PNR)/9_final.odb ;
+
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+# have the same functions, so their models are the RVT ones renamed.
+SIM_CELLS = $(BUILD_DIR)/sim/asap7_cells.v
+NETLIST_SIM_LIBRARIES = $(SIM_CELLS) $(wildcard tb/models/*.v)
+
+$(SIM_CELLS):
+	@mkdir -p $(dir $@)
+	for flavour in R L SL; do \
+	  sed -E "s/^module ([A-Za-z0-9_]+)_ASAP7_75t_R\b/module \1_ASAP7_75t_$$flavour/" \
+	    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v || exit 1; \
+	done > $@
+
+check-vt-mix: $(FINAL_DEF)
+	python3 scripts/check_vt_mix.py $(FINAL_DEF) --max-slvt-percent $(SLVT_LIMIT_PERCENT)
+
+check-utilization: $(FINAL_DEF)
+	python3 scripts/check_utilization.py $(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --min-percent $(UTILIZATION_MIN_PERCENT) --max-percent $(UTILIZATION_MAX_PERCENT)
+
+check-clock-gating: $(FINAL_NETLIST)
+	python3 scripts/check_clock_gating.py $(FINAL_NETLIST) --reasons signoff/ungated.txt \
+	  $(addprefix --lef ,$(CHECK_LEFS))
+
+check-clock-tree: $(CLOCK_ARRIVALS)
+	python3 scripts/check_clock_tree.py $(CLOCK_ARRIVALS) --clock clk --clock axi_clk \
+	  --max-skew-ps $(CLOCK_SKEW_PS) $(addprefix --macro ,$(MACRO_MASTERS))
+
+scan-shift: $(FINAL_NETLIST) $(CHAIN_REPORT) $(SIM_CELLS)
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_shift.py $(CHAIN_REPORT) --output $(CHECKS)/scan_chains.args
+	printf '%s\n' $(FINAL_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS)/scan_shift.f
+	$(call simulate_netlist,$(CHECKS)/scan_shift.f,$(NETLIST_SIM_LIBRARIES),$(CHECKS)/scan_shift.log,$$(cat $(CHECKS)/scan_chains.args)); \
+	  status=$$?; tail -10 $(CHECKS)/scan_shift.log; \
+	  test $$status -eq 0 && grep -q "^SCAN PASS" $(CHECKS)/scan_shift.log
+
+ring-gate: $(FINAL_NETLIST) $(SIM_CELLS)
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(FINAL_NETLIST) tests/ring/ring_gate_tb.sv > $(CHECKS)/ring_gate.f
+	$(call simulate_netlist,$(CHECKS)/ring_gate.f,$(NETLIST_SIM_LIBRARIES),$(CHECKS)/ring_gate.log); \
+	  status=$$?; tail -12 $(CHECKS)/ring_gate.log; \
+	  test $$status -eq 0 && grep -q "^RING PASS" $(CHECKS)/ring_gate.log
+
+xcheck-netlist: $(FINAL_NETLIST) $(SIM_CELLS)
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(FINAL_NETLIST) tests/xcheck/tb_xcheck.sv > $(CHECKS)/xcheck_netlist.f
+	$(call simulate_netlist,$(CHECKS)/xcheck_netlist.f,$(NETLIST_SIM_LIBRARIES),$(CHECKS)/xcheck_netlist.log); \
+	  status=$$?; grep XCHECK $(CHECKS)/xcheck_netlist.log | tail -20; \
+	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(CHECKS)/xcheck_netlist.log
+
+own-checks: check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate xcheck-netlist
+
+# MURPHI MODELS, outside CI
+MODELS = $(wildcard model/murphi/*.m)
+
+model:
+	@mkdir -p $(BUILD_DIR)/model
+	for source in $(MODELS); do \
+	  name=$$(basename $$source .m); \
+	  rumur --threads $(THREADS) --output $(BUILD_DIR)/model/$$name.c $$source || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $(BUILD_DIR)/model/$$name $(BUILD_DIR)/model/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(BUILD_DIR)/model/$$name > $(BUILD_DIR)/model/$$name.log 2>&1; status=$$?; \
+	  tail -4 $(BUILD_DIR)/model/$$name.log; \
+	  test $$status -eq 0 && grep -q "No error found" $(BUILD_DIR)/model/$$name.log || exit 1; \
+	done
+
+# EACH CHECK FAILS ON A BAD INPUT
+check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
+	python3 scripts/check_stage_reports.py --pnr tests/cases/stage_reports --macros 1 \
+	  --checked 3_global_place $(addprefix --lef ,$(STAGE_CHECK_LEFS)) 3_global_place \
+	  > $(BUILD_DIR)/stage_reports_case.log; test $$? -eq 1
+	grep -q "unconstrained endpoint" $(BUILD_DIR)/stage_reports_case.log
+	grep -q "constraint that matches nothing" $(BUILD_DIR)/stage_reports_case.log
+	grep -q "no line '\[INFO PSM-0040\] All shapes on net VSS" $(BUILD_DIR)/stage_reports_case.log
+	grep -q "overlap" $(BUILD_DIR)/stage_reports_case.log
+	@mkdir -p $(XCHECK)
+	printf '%s\n' $(filter-out rtl/lsc_reset_sync.sv,$(RTL_FILES)) \
+	  tests/cases/xcheck/lsc_reset_sync_stuck.sv tests/xcheck/tb_xcheck.sv > $(XCHECK)/bad.f
+	! $(call simulate,$(XCHECK)/bad.f,$(XCHECK)/bad.log)
+	grep -q "XCHECK FAIL req_ready is unknown" $(XCHECK)/bad.log
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_vt_mix.py tests/cases/vt_mix/slvt_heavy.v --max-slvt-percent $(SLVT_LIMIT_PERCENT) \
+	  > $(CHECKS)/vt_mix_case.log; test $$? -eq 1
+	grep -q "SLVT share 42.9% is over" $(CHECKS)/vt_mix_case.log
+	python3 scripts/check_utilization.py tests/cases/utilization/overfull.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --min-percent $(UTILIZATION_MIN_PERCENT) --max-percent $(UTILIZATION_MAX_PERCENT) \
+	  > $(CHECKS)/utilization_case.log; test $$? -eq 1
+	grep -q "utilization 77.5% is outside" $(CHECKS)/utilization_case.log
+	python3 scripts/check_clock_gating.py tests/cases/clock_gating/ungated_counter.v \
+	  --reasons tests/cases/clock_gating/ungated.txt $(addprefix --lef ,$(CHECK_LEFS)) \
+	  > $(CHECKS)/clock_gating_case.log; test $$? -eq 1
+	grep -q "ungated groups have no reason: u_counter.count" $(CHECKS)/clock_gating_case.log
+	python3 scripts/check_clock_tree.py tests/cases/clock_tree/skewed_arrivals.txt --clock clk --clock axi_clk \
+	  --max-skew-ps $(CLOCK_SKEW_PS) $(addprefix --macro ,$(MACRO_MASTERS)) \
+	  > $(CHECKS)/clock_tree_case.log; test $$? -eq 1
+	grep -q "clk skew 45.0 ps is over" $(CHECKS)/clock_tree_case.log
+	python3 scripts/scan_shift.py tests/cases/gate/scan_chains.rpt --output $(CHECKS)/scan_case.args
+	printf '%s\n' tests/cases/gate/unakite_lsc_faults.v tests/scan/scan_shift_tb.sv > $(CHECKS)/scan_case.f
+	! $(call simulate_netlist,$(CHECKS)/scan_case.f,$(SIM_CELLS),$(CHECKS)/scan_case.log,$$(cat $(CHECKS)/scan_case.args))
+	grep -q "SCAN FAIL chain 2 shifts as 4 flops" $(CHECKS)/scan_case.log
+	grep -q "SCAN FAIL chain 5: .* (saw x)" $(CHECKS)/scan_case.log
+	printf '%s\n' tests/cases/gate/unakite_lsc_faults.v tests/ring/ring_gate_tb.sv > $(CHECKS)/ring_case.f
+	! $(call simulate_netlist,$(CHECKS)/ring_case.f,$(SIM_CELLS),$(CHECKS)/ring_case.log)
+	grep -q "RING FAIL cycle 2 (core reset)" $(CHECKS)/ring_case.log
+	sed -f tests/cases/floorplan/pin_on_wrong_edge.sed $(PNR)/4_scan_stitch.def > $(CHECKS)/floorplan_case.def
+	python3 scripts/check_floorplan.py --chains $(PNR)/reports/4_scan_chains.rpt $(CHECKS)/floorplan_case.def \
+	  > $(CHECKS)/floorplan_case.log; test $$? -eq 1
+	grep -q "^FAIL pin sides: .*req_valid on south, expected west" $(CHECKS)/floorplan_case.log
+	test $$(grep -c "^FAIL" $(CHECKS)/floorplan_case.log) -eq 1
+	@echo "every check failed on its bad input"
+
+# SIGN-OFF
+check-tools:
+	@for command in $(TOOL_COMMANDS) signoff openroad verilator yosys klayout; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
+
+# Every part runs, so that one failure does not hide the others. The checks
+# after the scan stitch are independent, so they run side by side.
+CI_FAILED = $(BUILD_DIR)/ci_failed.txt
+
+ci: check-tools
+	@rm -f $(CI_FAILED)
+	signoff run $(CONFIG) --only $(CI_GROUPS) || echo "signoff $(CI_GROUPS)" >> $(CI_FAILED)
+	$(MAKE) scan_stitch || echo flow >> $(CI_FAILED)
+	$(MAKE) --output-sync=target -j 4 -k check-stage-reports equivalence early check-floorplan check-selftest \
+	  || echo "checks after the scan stitch" >> $(CI_FAILED)
+	@if [ -s $(CI_FAILED) ]; then echo "CI failed:" $$(cat $(CI_FAILED)); exit 1; fi
+	@echo "CI passed"
+
+# Every part runs, so that one failure does not hide the others.
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
+
+signoff: final views
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH) $(PNR) $(BUILD_DIR)/equivalence $(BUILD_DIR)/views $(XCHECK) $(CHECKS) $(BUILD_DIR)/sim

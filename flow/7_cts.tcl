@@ -1,0 +1,223 @@
+source flow/settings.tcl
+source flow/closure.tcl
+load_stage_scenes
+read_mode_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_clock_wire_model
+
+set block [ord::get_db_block]
+set report_file $report_dir/7_cts.rpt
+file delete $report_file
+
+# MACRO CLOCK PINS
+# Left on their nets, the macros would get a tree of their own, clocked well
+# ahead of the registers, and hold repair would pay for it at every macro
+# input. Their clock pins are taken off before the tree is built and hung
+# back on the register tree afterwards.
+set detached_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net ne "NULL"} {
+      dict lappend detached_pins [list $inst $net] $iterm
+      $iterm disconnect
+    }
+  }
+}
+if {[dict size $detached_pins] == 0} {
+  error "no macro clock pin found"
+}
+
+# CLOCK TREE
+# Both clocks are built in one call. The skew bound leaves 12 ps of the
+# 62 ps (5% of the period) by which the port registers may spread around
+# their mean arrival. The router takes the bound as an option of its own,
+# which its hook spells out.
+# The tree is built of LVT buffers, which cut the insertion delay from
+# about 400 to 315 ps, and with it the 5% derates on both sides of a path.
+set max_skew 50
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+source tools/hooks/clock_tree.tcl
+clock_tree_synthesis -buf_list $clock_buffers {*}$clock_tree_options
+report_cts -out_file $report_dir/7_cts_tree.rpt
+
+# The leaf nets of a tree are those that reach register clock pins through
+# buffers and an even number of inverters. Clock gates start trees of their
+# own and count as neither.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root 0]
+  set seen [dict create $root 1]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net inverted]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {![dict exists $seen $output]} {
+          dict set seen $output 1
+          lappend queue $output [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^ICG} $master_name]} {
+        set has_register 1
+      }
+    }
+    if {$has_register && !$inverted && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each macro clock pin gets a buffer of its own beside it, fed at first by
+# the net that feeds the leaf buffer nearest to the pin. Its 25 fF then load
+# no net of the tree.
+set macro_clock_cell BUFx16f_ASAP7_75t_L
+set dbu [$block getDefUnits]
+set macro_buffers {}
+dict for {key pins} $detached_pins {
+  lassign $key inst root
+  set leaves [leaf_nets $root]
+  if {[llength $leaves] == 0} {
+    error "net [$root getName] has no leaf net after the tree was built"
+  }
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "[$inst getName] has a clock pin without a shape"
+    }
+    set nearest ""
+    foreach leaf $leaves {
+      set driver [[$leaf getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $gap < $best} {
+        set nearest $driver
+        set best $gap
+      }
+    }
+    $iterm connect [[$nearest findITerm A] getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set buffer [insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $pin] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name macro_clock_buffer -net_name macro_clock]
+    lappend macro_buffers $pin [$block findInst [get_full_name $buffer]]
+  }
+}
+
+# With the clocks propagated, each buffer moves to the level of the tree
+# above it whose arrival, with the buffer's own delay, comes nearest to the
+# mean arrival at the registers.
+proc tree_levels {net} {
+  set levels [list $net]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+      break
+    }
+    lappend levels $net
+  }
+  return $levels
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+set means [mean_register_arrivals]
+set report [open $report_file a]
+foreach {pin buffer} $macro_buffers {
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set buffer_name [$buffer getName]
+  set delay [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
+  set target [expr {[dict get $means [get_name [lindex [get_property [get_pins $pin] clocks] 0]]] - $delay}]
+  set chosen $feed
+  foreach level [tree_levels $feed] {
+    if {abs([net_arrival $level] - $target) < abs([net_arrival $chosen] - $target)} {
+      set chosen $level
+    }
+  }
+  if {$chosen ne $feed} {
+    $input disconnect
+    $input connect $chosen
+  }
+  puts $report "macro_clock_pin $pin $buffer_name [$chosen getName]"
+}
+close $report
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# The two clocks come from one source with aligned edges, and their
+# crossings are timed paths, but the tree builder balances each clock on its
+# own. The earlier tree is delayed at its root, one buffer at a time, for as
+# long as a buffer brings its mean arrival at the registers closer to the
+# later tree's.
+set delay_cell BUFx4_ASAP7_75t_L
+set means [mean_register_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set report [open $report_file a]
+dict for {name mean} $means {
+  puts $report [format "tree_mean_arrival_ps %s %.1f" $name $mean]
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set port [get_property $clock sources]
+  set gap [expr {$latest - [dict get $means $name]}]
+  set step 0.0
+  set added 0
+  while {$gap > $step / 2.0} {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $port] \
+      -buffer_name ${name}_balance -net_name ${name}_balance
+    estimate_parasitics -placement
+    set remaining [expr {$latest - [dict get [mean_register_arrivals] $name]}]
+    set step [expr {$gap - $remaining}]
+    set gap $remaining
+    if {$step <= 0.0 || [incr added] > 40} {
+      error "clock $name does not come closer to $latest ps by buffers at its root"
+    }
+  }
+  puts $report [format "balance_buffers %s %d gap_ps %.1f" $name $added $gap]
+}
+close $report
+
+# TIMING REPAIR
+# The port budgets count from the mean arrival at the registers, so the
+# constraints are read again now that the trees are final.
+read_mode_constraints
+estimate_parasitics -placement
+repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_summary $report_file
+report_scene_timing $report_file
+tee -append -file $report_file {report_design_area}
+report_checks -path_delay max -scenes func_slow -group_path_count 5 > $report_dir/7_cts_setup_paths.rpt
+report_checks -path_delay min -scenes {func_fast shift_slow} -group_path_count 5 > $report_dir/7_cts_hold_paths.rpt
+
+write_stage_output
