@@ -10,3 +10,4 @@ Unakite-LSC is the adaptive double-device-correction lockstep controller of one 
    interface
    integration
    design_review
+   protocol_models
