@@ -119,7 +119,6 @@ set regfile [$db findMaster fakeregfile_64x64]
 set ram [$db findMaster fakeram7_256x32]
 set regfile_width [um [$regfile getWidth]]
 set regfile_height [um [$regfile getHeight]]
-set ram_width [um [$ram getWidth]]
 set ram_height [um [$ram getHeight]]
 set pair_offset [expr {3 * $m9_pitch}]
 
@@ -154,19 +153,14 @@ foreach y $group_rows index {0 2 4 6} {
   lappend macro_places [lindex $completion_macros [expr {$index + 1}]] $right_column $y R0
 }
 
-# The map RAM stands against the south edge, one channel west of the
-# south-west completion group, with its pins facing the queue. The queue looks
-# the map up at every acceptance, while the AXI path to it is slow and
-# multi-cycle, so the queue and not the AXI slave decides its place.
+# The map RAM faces the queue and the AXI pins across the west third, and the
+# counter RAM faces the decoders in the east third. Both sit against the north
+# edge, on the same strap pattern as the completion columns.
+set ram_y [snap_down [expr {$core_top - $ram_height}] $macro_step_y]
 set map_x [expr {$left_column - $pair_offset}]
-set map_y [snap_up $core_bottom $macro_step_y]
-lappend macro_places $map_ram $map_x $map_y R0
-
-# The counter RAM faces the decoders in the east third, against the north
-# edge beside the ring fence.
 set counter_x [snap_up $ring_right $m9_pitch $left_column]
-set counter_y [snap_down [expr {$core_top - $ram_height}] $macro_step_y]
-lappend macro_places $counter_ram $counter_x $counter_y MY
+lappend macro_places $map_ram $map_x $ram_y R0
+lappend macro_places $counter_ram $counter_x $ram_y MY
 
 foreach {name x y orient} $macro_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -445,16 +439,12 @@ for {set bit 511} {$bit >= 0} {incr bit -1} {
 place_in_order $data_order west $corridor_low $corridor_high $horizontal_pin_layers
 
 # The other interfaces get a stretch of edge each, and the placer orders
-# their pins for wire length. The scheduler pins stay west of the map RAM,
-# and the request and the handshake pins of the data buses take the west
-# edge below the corridor. The AXI pins stand east of the counter RAM. The
-# register slave reaches both RAMs by request and response over several
-# cycles, so it need not sit by the map RAM, and the north-west is left to
-# the switch sequencer and the queue.
+# their pins for wire length. The request pins and the handshake pins of the
+# data buses take the west edge below the corridor.
 set pin_regions [list \
-  [ports_matching axi_*] "top:[expr {$counter_x + $ram_width + $pin_margin}]-[expr {$die_width - $pin_margin}]" \
-  [ports_matching {clk rst_n irq scan_en test_mode scan_in* scan_out*}] "top:${pin_margin}-[expr {$ring_left - $pin_margin}]" \
-  [ports_matching {sch0_* sch1_*}] "bottom:${pin_margin}-[expr {$map_x - $pin_margin}]" \
+  [ports_matching axi_*] "top:${pin_margin}-[expr {$ring_left - $pin_margin}]" \
+  [ports_matching {clk rst_n irq scan_en test_mode scan_in* scan_out*}] "top:[expr {$ring_right + $pin_margin}]-[expr {$die_width - $pin_margin}]" \
+  [ports_matching {sch0_* sch1_*}] "bottom:${pin_margin}-[expr {$ring_left - $pin_margin}]" \
   [ports_matching {req_* wd_req_* wd_rsp_valid cpl_valid cpl_ready cpl_tag* cpl_write cpl_error}] \
     "left:${pin_margin}-[expr {$corridor_low - $pin_margin}]"]
 

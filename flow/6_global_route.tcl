@@ -32,7 +32,11 @@ if {[file exists $congestion_file]} {
   set text [read $handle]
   close $handle
   set pattern {violation type: (\w+) congestion\s+srcs: ([^\n]*)\s+comment: capacity:(\d+) usage:(\d+)[^\n]*\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
-  foreach {match direction sources capacity usage x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+  set entries [regexp -all -inline $pattern $text]
+  if {[llength $entries] != 9 * [regexp -all {violation type:} $text]} {
+    error "$congestion_file holds entries that the hot-spot summary cannot read"
+  }
+  foreach {match direction sources capacity usage x0 y0 x1 y1} $entries {
     set key [list [expr {int(($x0 + $x1) / 2 / $tile)}] [expr {int(($y0 + $y1) / 2 / $tile)}]]
     dict incr overflow $key [expr {$usage - $capacity}]
     dict incr overflow [list {*}$key $direction] [expr {$usage - $capacity}]

@@ -34,8 +34,8 @@ styles = [("cells", 0xffb4b4b4), ("macros", 0xff2c5aa0), ("fences", 0xff1e8a3c),
 
 # Units named in UNITS (such as "u_queue u_sched") are drawn in colours of
 # their own over the other cells.
-unit_colours = [0xffe67e22, 0xff8e44ad, 0xff16a085, 0xffd4ac0d, 0xffc0392b, 0xff2980b9, 0xff7f8c8d, 0xff27ae60, 0xffe84393]
-units = os.environ.get("UNITS", "").split()
+unit_colours = [0xffe67e22, 0xff8e44ad, 0xff16a085, 0xffd4ac0d, 0xffa0522d, 0xff2980b9, 0xff7f8c8d, 0xff27ae60, 0xffe84393]
+units = os.environ.get("UNITS", "").split()[:len(unit_colours)]
 styles[1:1] = [(unit, colour) for unit, colour in zip(units, unit_colours)]
 layers = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, (name, _) in enumerate(styles)}
 

@@ -193,8 +193,8 @@ set placement_seed 1
 
 # GLOBAL ROUTING
 # A quarter of each layer's tracks is held back for the detailed router. The
-# router already takes the supply via stacks off its capacity as obstructions,
-# about a tenth of M3 to M7, and that tenth counts towards the quarter on M4
-# to M7, which reach no cell pin. M2 and M3 carry the pin access and keep the
-# full quarter on top.
+# router already counts the supply via stacks and the macros as obstructions,
+# which take about a tenth of M4 to M7, so that tenth is part of the quarter
+# there. M2 and M3 carry the cells' pin access and keep the full quarter on
+# top of their obstructions.
 set routing_adjustments {M2-M3 0.25 M4-M7 0.15}

@@ -316,9 +316,7 @@ def check_macros(report, design, settings, sizes):
                  f"facing pairs, left MY and right R0, channel {channel:.2f} um" + ("; " + "; ".join(faults) if faults else ""))
 
     faults = []
-    core_top = core[3] + number(settings, "row_height")
-    for key, edge, side, expected in (("map_ram_pattern", "south", "west", "R0"),
-                                      ("counter_ram_pattern", "north", "east", "MY")):
+    for key, side, expected in (("map_ram_pattern", "west", "R0"), ("counter_ram_pattern", "east", "MY")):
         pattern = " ".join(settings[key])
         matched = [name for name in rams if re.search(pattern, name)]
         if len(matched) != 1:
@@ -328,20 +326,14 @@ def check_macros(report, design, settings, sizes):
         box = macro_box(component, sizes)
         orient = ORIENT_NAMES.get(component["orient"], component["orient"])
         centre = (box[0] + box[2]) / 2
-        if edge == "north" and core_top - box[3] > step_y:
+        if core[3] + number(settings, "row_height") - box[3] > step_y:
             faults.append(f"{matched[0]} top at {box[3]:.2f} is not flush with the core top")
-        if edge == "south" and box[1] - core[1] > step_y:
-            faults.append(f"{matched[0]} bottom at {box[1]:.2f} is not flush with the core bottom")
         if (side == "west") != (centre < middle_x):
             faults.append(f"{matched[0]} is not in the {side} half")
-        if key == "map_ram_pattern":
-            south_left = min((b[0] for b in boxes.values() if (b[1] + b[3]) / 2 <= middle_y), default=None)
-            if south_left is None or abs(box[2] + channel - south_left) > 0.01:
-                faults.append(f"{matched[0]} is not one channel west of the south-west completion group")
         if orient != expected:
             faults.append(f"{matched[0]} is {orient}, expected {expected}")
     report.check("RAM places", not faults,
-                 "map RAM south-west beside the completion group, facing west, counter RAM north-east facing east" + ("; " + "; ".join(faults) if faults else ""))
+                 "map RAM north-west facing west, counter RAM north-east facing east" + ("; " + "; ".join(faults) if faults else ""))
 
 
 def check_keepouts(report, design, settings, sizes):
