@@ -377,8 +377,12 @@ module lsc_switch_seq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_device <= '0;
-    end else if (record_second) begin
-      second_device[8*decide_rank +: 8] <= {1'b1, 2'b00, decide_device};
+    end else begin
+      for (int r = 0; r < 8; r++) begin
+        if (record_second && decide_rank == 3'(r)) begin
+          second_device[8*r +: 8] <= {1'b1, 2'b00, decide_device};
+        end
+      end
     end
   end
 
@@ -680,7 +684,8 @@ module lsc_switch_seq (
   end
 
   // COPY POSITION
-  assign position_load = start_copy | flip;
+  // The position is a register that software reads, so it is reset too.
+  assign position_load = start_copy | flip | ~rst_n;
 
   lsc_clock_gate u_position_gate (
     .clk     (clk),
@@ -690,7 +695,12 @@ module lsc_switch_seq (
   );
 
   always_ff @(posedge position_clock) begin
-    if (start_copy) begin
+    if (!rst_n) begin
+      copy_rank   <= 3'd0;
+      copy_bank   <= 5'd0;
+      copy_row    <= 17'd0;
+      copy_column <= 7'd0;
+    end else if (start_copy) begin
       copy_rank   <= active_rank;
       copy_bank   <= 5'd0;
       copy_row    <= 17'd0;
