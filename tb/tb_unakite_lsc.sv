@@ -1012,6 +1012,26 @@ module tb_unakite_lsc;
     end
   endtask
 
+  // Takes every credit of the block with independent reads, and lets the
+  // scheduler keep the credits that it owes from then on.
+  task automatic use_up_credits(int rank, int bank);
+    longint deadline;
+    int count [2];
+    sched.credit_policy = 0;
+    deadline = cyc + 200;
+    while ((sched.owed[0] > 0 || sched.owed[1] > 0) && cyc < deadline) @(posedge clk);
+    wait_cycles(2);
+    sched.credit_policy = 3;
+    count[0] = model.credits[0];
+    count[1] = model.credits[1];
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < count[s]; i++) send_request(0, rank, bank, 9, i, s);
+    end
+    wait_idle();
+    if (model.credits[0] != 0 || model.credits[1] != 0)
+      fail($sformatf("%0d and %0d credits left after the reads that take them", model.credits[0], model.credits[1]));
+  endtask
+
   // RUNS
 
   task automatic run_workload();
@@ -1200,7 +1220,9 @@ module tb_unakite_lsc;
   task automatic run_copy_stress();
     int index_full;
     int queued;
+    int flips;
     longint low_since;
+    longint deadline;
     max_cycles = 30000;
     model.exact = 0;
     sched.depth[0] = 8;
@@ -1248,6 +1270,22 @@ module tb_unakite_lsc;
     drain();
     read_expect(REG_IRQ_STATUS, 32'h2, 32'h0000_0002, "after the copy");
     read_expect(MAP_BASE + 12'(4 * (64 + 31)), {25'd0, 5'd4, 2'd2}, 32'h0000_007F, "of rank 2");
+
+    // second copy soon after the first, of two rows, with the longest interval
+    write_ok(REG_COPY_ROWS, 2);
+    write_ok(REG_COPY_INTERVAL, 32'hFFFF);
+    write_ok(REG_SWITCH, {1'b1, 20'd0, 3'd5, 3'd0, 5'd9});
+    deadline = cyc + 400;
+    while (model.copy_rank != 5 && cyc < deadline) @(posedge clk);
+    if (model.copy_rank != 5) fail("the first copy reads of rank 5 waited for COPY_INTERVAL");
+    flips = model.flips;
+    wait_cycles(600);
+    if (model.flips != flips) fail("copy write picked less than COPY_INTERVAL cycles after the copy reads");
+    write_ok(REG_COPY_INTERVAL, 0);
+    while (model.switches_done < 2 && cyc < 25000) @(posedge clk);
+    if (model.switches_done < 2) fail("copy of rank 5 did not finish");
+    drain();
+    read_expect(MAP_BASE + 12'(4 * (160 + 31)), {25'd0, 5'd9, 2'd2}, 32'h0000_007F, "of rank 5");
   endtask
 
   task automatic run_resets();
@@ -1255,6 +1293,9 @@ module tb_unakite_lsc;
     bit [31:0] data;
     bit [1:0] resp;
     longint reset_cycle;
+    longint deadline;
+    int cut_rank;
+    int switches;
     max_cycles = 16000;
     power_up();
     gen_style = 0;
@@ -1327,10 +1368,33 @@ module tb_unakite_lsc;
     core_reset_at = reset_cycle;
     core_release_at = reset_cycle + 10;
     sched_release_at = reset_cycle + 16;
+    while (cyc < reset_cycle - 1) @(posedge clk);
+    cut_rank = -1;
+    foreach (sched.q[i]) cut_rank = sched.q[i].rank;
+    while (!core_in_reset) @(posedge clk);
+
+    // a write accepted while the core is in reset
+    axi_write(REG_THRESHOLD, 32'h77, resp);
+    if (resp != SLVERR) fail($sformatf("register write during the core reset answered %0d", resp));
     while (core_in_reset || cyc < reset_cycle + 12) @(posedge clk);
     wait_clear();
     wait_cycles(500);
     drain();
+
+    // switch of a rank that had picked commands cut by the reset
+    if (cut_rank < 0) begin
+      fail("no picked command was waiting at the scheduler when the core reset came");
+    end else begin
+      model.exact = 0;
+      switches = model.switches_done;
+      write_ok(REG_COPY_ROWS, 1);
+      write_ok(REG_COPY_COLUMNS, 1);
+      write_ok(REG_SWITCH, {1'b1, 20'd0, 3'(cut_rank), 3'd0, 5'd6});
+      deadline = cyc + 4000;
+      while (model.switches_done == switches && cyc < deadline) @(posedge clk);
+      if (model.switches_done == switches) fail($sformatf("copy of rank %0d did not finish after the core reset", cut_rank));
+      drain();
+    end
   endtask
 
   task automatic run_writes();
@@ -1372,6 +1436,8 @@ module tb_unakite_lsc;
   endtask
 
   task automatic run_credits();
+    int switches;
+    longint deadline;
     max_cycles = 12000;
     sched.depth[0] = 6;
     sched.depth[1] = 6;
@@ -1416,6 +1482,44 @@ module tb_unakite_lsc;
     gen_style = 0;
     wait_cycles(1200);
     drain();
+
+    // The buddy takes entry 16 behind its partner and 15 younger reads. The
+    // credits come back after a delay that is swept, so that in one of the
+    // rounds the pair is picked in the cycle right after the buddy entered.
+    for (int delay = 0; delay < 8; delay++) begin
+      use_up_credits(4, 30);
+      send_request(0, 0, 7, 3, 40 + delay, 0);
+      for (int i = 0; i < 15; i++) send_request(0, 4, 7, 3, i, i % 2);
+      send_request(0, 0, 7, 3, 40 + delay, 1);
+      wait_cycles(delay);
+      sched.credit_policy = 0;
+      wait_idle();
+    end
+
+    // Buddies in entries 3 and 9 enter behind the first copy reads of a
+    // rank, which wait for credits as well, and must still merge with their
+    // partners in entries 0 and 1. The second round picks one cycle later.
+    model.exact = 0;
+    write_ok(REG_COPY_ROWS, 1);
+    write_ok(REG_COPY_COLUMNS, 1);
+    for (int round = 0; round < 2; round++) begin
+      switches = model.switches_done;
+      use_up_credits(4, 31);
+      send_request(0, 0, 11, 3 + round, 20, 0);
+      send_request(0, 0, 11, 3 + round, 21, 1);
+      send_request(0, 4, 11, 3 + round, 0, 0);
+      write_ok(REG_SWITCH, {1'b1, 20'd0, 3'(6 + round), 3'd0, 5'd2});
+      wait_cycles(200);
+      send_request(0, 0, 11, 3 + round, 21, 0);
+      for (int i = 1; i < 6; i++) send_request(0, 4, 11, 3 + round, i, i % 2);
+      send_request(0, 0, 11, 3 + round, 20, 1);
+      wait_cycles(8 + round);
+      sched.credit_policy = 0;
+      deadline = cyc + 3000;
+      while (model.switches_done == switches && cyc < deadline) @(posedge clk);
+      if (model.switches_done == switches) fail($sformatf("copy of rank %0d did not finish", 6 + round));
+      drain();
+    end
   endtask
 
   task automatic run_regs();
@@ -1541,6 +1645,22 @@ module tb_unakite_lsc;
     write_ok(COUNTER_BASE + 12'(4 * (3 * 32 + 7)), 32'h0);
     read_expect(COUNTER_BASE + 12'(4 * (3 * 32 + 7)), 32'h0);
 
+    // The mapped device 5 fails in every codeword and devices 0, 9 and 17 in
+    // codewords 0, 1 and 2, so each paired line brings four keys at once.
+    set_threshold(32'hFFFF_FFFF);
+    void'(sched.add_fault(0, 0, 5, 16'hFFFF));
+    void'(sched.add_fault(0, 0, 0, 16'h0303));
+    void'(sched.add_fault(0, 0, 9, 16'h0C0C));
+    void'(sched.add_fault(1, 0, 7, 16'h3030));
+    preset_paired(0, 5);
+    gen_ranks = 8'h01;
+    gen_style = 1;
+    gen_write_percent = 0;
+    gen_on = 1;
+    wait_cycles(300);
+    drain();
+    check_counters(8'h01);
+
     // error events from many devices at once
     set_threshold(32'hFFFF_FFFF);
     write_ok(REG_WR_LEAD, 8);
@@ -1551,7 +1671,7 @@ module tb_unakite_lsc;
     gen_on = 1;
     wait_cycles(200);
     drain();
-    check_counters(8'h40);
+    check_counters(8'h41);
     read_value(REG_LOST_COUNT, data);
     if (data[15:0] == 0) fail("no error event lost with sixteen devices failing at once");
     read_expect(REG_IRQ_STATUS, 32'h10, 32'h0000_001F, "after lost events");
