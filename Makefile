@@ -16,7 +16,7 @@ SYNTH = $(BUILD_DIR)/synth
 PNR = $(BUILD_DIR)/pnr
 
 # Sign-off groups that CI runs on every landing
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_stitch detail_place global_route \
@@ -311,10 +311,15 @@ CI_FAILED = $(BUILD_DIR)/ci_failed.txt
 
 ci: check-tools
 	@rm -f $(CI_FAILED)
-	signoff run $(CONFIG) --only $(CI_GROUPS) || echo "signoff $(CI_GROUPS)" >> $(CI_FAILED)
-	$(MAKE) scan_stitch || echo flow >> $(CI_FAILED)
+	@mkdir -p $(BUILD_DIR)
+	# The sign-off groups run beside the flow, so that CI stays near 20 minutes.
+	( signoff run $(CONFIG) --only $(CI_GROUPS) > $(BUILD_DIR)/ci_signoff.log 2>&1 \
+	    || echo "signoff $(CI_GROUPS)" >> $(CI_FAILED) ) & \
+	$(MAKE) scan_stitch || echo flow >> $(CI_FAILED); \
 	$(MAKE) --output-sync=target -j 4 -k check-stage-reports equivalence early check-floorplan check-selftest \
-	  || echo "checks after the scan stitch" >> $(CI_FAILED)
+	  || echo "checks after the scan stitch" >> $(CI_FAILED); \
+	wait; \
+	cat $(BUILD_DIR)/ci_signoff.log
 	@if [ -s $(CI_FAILED) ]; then echo "CI failed:" $$(cat $(CI_FAILED)); exit 1; fi
 	@echo "CI passed"
 

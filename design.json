@@ -67,7 +67,7 @@
       "+test=credits",
       "+test=regs",
       "+test=ring",
-      "+test=random +seed=2"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/spec.rst",
