@@ -474,7 +474,10 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set m8_offset [expr {2.5 * $row_height - $m8_width / 2}]
+# The offset gives the centre line of the first M8 strap, which must be
+# exactly mid-row. Half a strap width lower, the rail stacks below it came
+# within 35 nm on M8 (40 nm rule) and 55 nm on V8 (57 nm rule).
+set m8_offset [expr {2.5 * $row_height}]
 set m9_offset [expr {fmod($left_column + ($regfile_width - $m9_pitch / 2) / 2 - $m9_width / 2 - $core_left, $m9_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
