@@ -33,13 +33,13 @@ if {[dict size $detached_pins] == 0} {
 }
 
 # CLOCK TREE
-# Both clocks are built in one call. The skew bound leaves 12 ps of the
-# 62 ps (5% of the period) by which the port registers may spread around
-# their mean arrival. The router takes the bound as an option of its own,
-# which its hook spells out.
+# Both clocks are built in one call and with no skew on purpose, because
+# they form one skew group and the port registers must stay near their
+# mean arrival. The router takes that as an option of its own, which its
+# hook spells out.
 # The tree is built of LVT buffers, which cut the insertion delay from
 # about 400 to 315 ps, and with it the 5% derates on both sides of a path.
-set max_skew 50
+set max_skew 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 source tools/hooks/clock_tree.tcl
@@ -79,10 +79,11 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Each macro clock pin gets a buffer of its own beside it, fed at first by
-# the net that feeds the leaf buffer nearest to the pin. Its 25 fF then load
-# no net of the tree.
-set macro_clock_cell BUFx16f_ASAP7_75t_L
+# Each macro clock pin gets a buffer of its own beside it, so that its
+# 25 fF load no net of the tree. The buffer is first fed by the net that
+# feeds the leaf buffer nearest to the pin; the four nearest leaves are kept
+# as the places to choose from later.
+set macro_clock_cell BUFx10_ASAP7_75t_L
 set dbu [$block getDefUnits]
 set macro_buffers {}
 dict for {key pins} $detached_pins {
@@ -96,28 +97,29 @@ dict for {key pins} $detached_pins {
     if {!$found} {
       error "[$inst getName] has a clock pin without a shape"
     }
-    set nearest ""
+    set by_distance {}
     foreach leaf $leaves {
       set driver [[$leaf getFirstOutput] getInst]
       lassign [$driver getLocation] x y
-      set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $gap < $best} {
-        set nearest $driver
-        set best $gap
-      }
+      lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver]
     }
-    $iterm connect [[$nearest findITerm A] getNet]
+    set nearest {}
+    foreach entry [lrange [lsort -integer -index 0 $by_distance] 0 3] {
+      lappend nearest [[[lindex $entry 1] findITerm A] getNet]
+    }
+    $iterm connect [lindex $nearest 0]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set buffer [insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $pin] \
       -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
       -buffer_name macro_clock_buffer -net_name macro_clock]
-    lappend macro_buffers $pin [$block findInst [get_full_name $buffer]]
+    lappend macro_buffers $pin [$block findInst [get_full_name $buffer]] $nearest
   }
 }
 
 # With the clocks propagated, each buffer moves to the level of the tree
-# above it whose arrival, with the buffer's own delay, comes nearest to the
-# mean arrival at the registers.
+# above those leaves whose arrival, with the buffer's own delay, comes
+# nearest to the mean arrival at the registers. A net takes at most two of
+# them, because more slowed the registers below it by up to 40 ps.
 proc tree_levels {net} {
   set levels [list $net]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
@@ -143,23 +145,30 @@ set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
 set means [mean_register_arrivals]
+set fed [dict create]
 set report [open $report_file a]
-foreach {pin buffer} $macro_buffers {
+foreach {pin buffer nearest} $macro_buffers {
   set input [$buffer findITerm A]
-  set feed [$input getNet]
   set buffer_name [$buffer getName]
   set delay [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
   set target [expr {[dict get $means [get_name [lindex [get_property [get_pins $pin] clocks] 0]]] - $delay}]
-  set chosen $feed
-  foreach level [tree_levels $feed] {
-    if {abs([net_arrival $level] - $target) < abs([net_arrival $chosen] - $target)} {
-      set chosen $level
+  set chosen ""
+  foreach feed $nearest {
+    foreach level [tree_levels $feed] {
+      if {[dict exists $fed $level] && [dict get $fed $level] >= 2} {
+        continue
+      }
+      if {$chosen eq "" || abs([net_arrival $level] - $target) < abs([net_arrival $chosen] - $target)} {
+        set chosen $level
+      }
     }
   }
-  if {$chosen ne $feed} {
-    $input disconnect
-    $input connect $chosen
+  if {$chosen eq ""} {
+    error "no net of the tree is left to feed the buffer of $pin"
   }
+  $input disconnect
+  $input connect $chosen
+  dict incr fed $chosen
   puts $report "macro_clock_pin $pin $buffer_name [$chosen getName]"
 }
 close $report
@@ -170,8 +179,15 @@ estimate_parasitics -placement
 # crossings are timed paths, but the tree builder balances each clock on its
 # own. The earlier tree is delayed at its root, one buffer at a time, for as
 # long as a buffer brings its mean arrival at the registers closer to the
-# later tree's.
+# later tree's. The last buffer then takes the size and flavour that come
+# nearest, since one buffer is a step of about 25 ps.
 set delay_cell BUFx4_ASAP7_75t_L
+set trim_cells {}
+foreach flavour {SL L R} {
+  foreach size {2 3 4 5} {
+    lappend trim_cells BUFx${size}_ASAP7_75t_$flavour
+  }
+}
 set means [mean_register_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 set report [open $report_file a]
@@ -184,9 +200,10 @@ foreach clock [all_clocks] {
   set gap [expr {$latest - [dict get $means $name]}]
   set step 0.0
   set added 0
+  set last ""
   while {$gap > $step / 2.0} {
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $port] \
-      -buffer_name ${name}_balance -net_name ${name}_balance
+    set last [insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $port] \
+      -buffer_name ${name}_balance -net_name ${name}_balance]
     estimate_parasitics -placement
     set remaining [expr {$latest - [dict get [mean_register_arrivals] $name]}]
     set step [expr {$gap - $remaining}]
@@ -194,6 +211,21 @@ foreach clock [all_clocks] {
     if {$step <= 0.0 || [incr added] > 40} {
       error "clock $name does not come closer to $latest ps by buffers at its root"
     }
+  }
+  if {$last ne ""} {
+    set inst [$block findInst [get_full_name $last]]
+    set best_cell $delay_cell
+    foreach cell $trim_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set remaining [expr {$latest - [dict get [mean_register_arrivals] $name]}]
+      if {abs($remaining) < abs($gap)} {
+        set gap $remaining
+        set best_cell $cell
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -placement
   }
   puts $report [format "balance_buffers %s %d gap_ps %.1f" $name $added $gap]
 }

@@ -12,14 +12,21 @@ set report_file $report_dir/8_route.rpt
 file delete $report_file
 
 # GLOBAL ROUTE
+foreach {layers share} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
 tee -append -file $report_file \
   [list global_route -congestion_report_file $report_dir/8_route_congestion.rpt -verbose]
 
 # REPAIR ON GLOBAL ROUTES
 # Only the cells that repair adds or resizes move in legalisation, and only
-# their nets are routed again.
+# their nets are routed again. Both modes hold scan_en and test_mode
+# constant, which would keep their buffer trees out of the repair of slew
+# and load, so they are released for it and the constraints read again.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_mode_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
