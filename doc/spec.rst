@@ -328,11 +328,28 @@ The exact behaviour and the integration rule for resets are given in Unakite-LSC
 Floorplan
 ---------
 
-The outline is a rectangle about 1.5:1 tall at 50% utilization. It is set from the area of the first synthesis and frozen at RTL freeze. From the estimate below it is about 130 um wide and 195 um tall. Signals route on M1 to M7, and M8 and M9 carry power.
+The outline is a rectangle about 1.5:1 tall at 50% utilization. It is set from the synthesized area and frozen at RTL freeze. The plan's estimate below gave about 130 by 195 um. The synthesized netlist at depth 24 is much larger, and the outline derived from it (cells plus the exact scan swap, 2,500 hold buffers and 10% for the tree and repair, at 50%) is frozen at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 158.112 x 237.600 um
+   * - core
+     - 155.952 x 235.440 um, margin 1.08 um
+   * - aspect (height over width)
+     - 1.51
+   * - planned utilization
+     - 49.4%
+
+Signals route on M1 to M7, and M8 and M9 carry power.
 
 Over a macro, M1 to M4 are blocked by the macro and M8 carries power, so M6 is the only east-west signal layer across it. No 512-bit bus may cross a macro.
 
-- West third: request skid and queue in the south-west beside the scheduler pins, completion output and write pull in the west middle.
+- West third: completion output and write pull in the west middle. The plan put the request skid and queue in the south-west beside the scheduler pins. The placer keeps the queue in the west third between the switch sequencer and the scheduler interface, with which it shares about 1,100 nets, and a region that forced it south-west cost 41 to 443 ps of placed slack, so no region is set (run record First global route).
+- The write data and completion data pins sit in the corridor between the completion groups, bit i of both buses side by side, bits 0 to 255 facing the north-west group that stores them.
 - Completion macros: two groups of four, in the north-west and south-west quarters next to the west third. Each group is two facing pairs, the left macro MY and the right one R0, so that the pin edges face a channel of about 12 um that holds the staging and the hold cells. Each group stores 256 bits of each line. The rows between the groups stay free as a corridor for write data, decoded lines and completion data.
 - East third: decoders and encoders, subchannel 0 in the north half and subchannel 1 in the south half, the paired decoder across the middle.
 - Map RAM near the AXI pins and the acceptance stage of the queue, counter RAM beside the decoders, both flush with the north edge where the ring fence leaves room.
@@ -354,7 +371,9 @@ Over a macro, M1 to M4 are blocked by the macro and M8 carries power, so M6 is t
 
 The power grid has M1 and M2 rails in the rows, horizontal straps on M8 and vertical straps on M9. The rails and the M4 supply stripes of the macros are horizontal, so they are stacked up to M9 at each M9 strap of their net. Each macro column gets M9 straps of both nets over it. M3 to M7 carry only these via stacks, and the routing budget counts them. The chip feeds VDD and VSS from a bump array at a 50 um pitch onto M9, which sign-off takes as the power sources. For static IR drop each 64x64 macro draws 2.0 mW and each 256x32 macro 0.8 mW.
 
-The first global route reports overflow by layer, M6 above all, and no floorplan is accepted without it.
+The first global route reports overflow by layer, M6 above all, and no floorplan is accepted without it. The router holds back 0.25 of M2 and M3 and 0.15 of M4 to M7, so that the obstructions (stacks, macros, rails) and the reserve together take about a quarter of each layer.
+
+The M8 straps are 0.08 um wide, one a net every 5.40 um, centred mid-row so that the rail stacks on either side keep the M8 and V8 spacing. The M9 straps are 1.6 um wide, one a net every 6.48 um.
 
 DFT
 ---
@@ -368,10 +387,17 @@ The next revision of the scheduler holds a merged BL16 pair in two queue slots p
 
 The base RTL implements the current scheduler only, with no switch for the next one. The ECO is a patch of the RTL and of the testbench, applied to a copy by make. With the buddy bit already registered, the change is a two-credit compare and a decrement by two, a few dozen gates and no flops. A script then edits the routed base database with at most 300 cells added or moved, leaves the clock tree and the pins alone, and routes incrementally. Twenty spare gates and four spare flops, tied off, are placed beside the pick loop after global placement for this and later changes. Both revisions are delivered, and the ECO has its own sign-off configuration with the same locked limits and the base database frozen.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4f7d3ce, with the outline above. A later change of the RTL needs a reason from a report, a review or a failing test, and its commit message gives it.
+
 Verification plan
 -----------------
 
 This specification and a behavioural reference model come before the RTL. The model gives the per-cycle pick trace and all completions. The self-checking testbench is written from this specification and Unakite-LSC Interface, independently of the RTL, and compares the block with the model.
+
+A header held before insertion across two flips has no bench case of its own. It is covered by the pipeline model (Protocol models) and, in part, by the requests that run ``switch`` sends in the cycle of a flip.
 
 The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and all of them together stay under 40 s in simulation.
 
@@ -394,7 +420,7 @@ The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL
      - one read at a time in both modes, no contention
      - ``uncontended_read_latency_cycles`` at most 9 (the longest seen)
    * - ``+test=switch``
-     - threshold crossing in mid-traffic with a short copy, requests to the column pair in copy and one in the cycle of a flip, a queued request that the copy read must pass, a header held across two flips, a second failed device and the mapped device crossing again, a crossing on another rank during the copy, an uncorrectable line in the copied range read back with ``cpl_error``, ``POISON_ADDRESS`` and the interrupt, paired reads with the erased device and one more failed device
+     - threshold crossing in mid-traffic with a short copy, requests to the column pair in copy and one in the cycle of a flip, a queued request that the copy read must pass, a second failed device and the mapped device crossing again, a crossing on another rank during the copy, an uncorrectable line in the copied range read back with ``cpl_error``, ``POISON_ADDRESS`` and the interrupt, paired reads with the erased device and one more failed device
      - none
    * - ``+test=copy_stress``
      - switch started by ``SWITCH`` with the completion buffer and the queue full of requests to the column pair in copy, copy finishes, all completions checked
