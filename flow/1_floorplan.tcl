@@ -58,6 +58,12 @@ set planned_area [expr {$cell_area + $scan_growth + $hold_area + $tree_area + $m
 set core_target [expr {$planned_area / $target_utilization}]
 set core_width [snap_up [expr {sqrt($core_target / $aspect_ratio)}] $macro_step_x]
 set core_height [snap_up [expr {$core_width * $aspect_ratio}] $macro_step_y]
+puts "planned area [format %.0f $planned_area] um2, derived core [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# The outline froze at RTL freeze. The derivation above is kept and printed,
+# and the frozen size is used from here on.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -143,6 +143,10 @@ set hold_cell_master BUFx2_ASAP7_75t_R
 set tree_and_repair_share 0.10
 set core_margin 1.08
 
+# Outline frozen at RTL freeze, derived as above from the synthesized area
+set frozen_core_width 155.952
+set frozen_core_height 235.440
+
 # Macros sit on a 2.16 um pitch in y (rows and M4 tracks agree there) and on a
 # 0.432 um pitch in x (sites and M5 tracks agree there).
 set macro_step_x 0.432
