@@ -198,7 +198,7 @@ if {$count == 0} {
 set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 
-set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_tie_low]
+set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_tie_cell]
 set tie_net [odb::dbNet_create $block spare_tie_low]
 [$tie findITerm L] connect $tie_net
 $tie setLocation $centre_x $centre_y
