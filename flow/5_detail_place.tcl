@@ -18,6 +18,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # buffer tree to every scan flop.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Every switching port gets a buffer of its own, so that the pin sees one
+# known load and the sign-off's electrical check finds a buffer there.
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
