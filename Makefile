@@ -74,7 +74,7 @@ $(eval $(call physical_stage,5_detail_place,$(PNR)/4_scan_stitch.odb,detail_plac
 $(eval $(call physical_stage,6_global_route,$(PNR)/5_detail_place.odb,global_route))
 $(eval $(call physical_stage,7_cts,$(PNR)/6_global_route.odb,cts))
 $(eval $(call physical_stage,8_route,$(PNR)/7_cts.odb,route))
-$(eval $(call physical_stage,9_final,$(PNR)/8_route.odb,final,scripts/check_final.tcl))
+$(eval $(call physical_stage,9_final,$(PNR)/8_route.odb,final,scripts/check_final.tcl scripts/clock_arrivals.tcl))
 
 # GDS AND PICTURE
 # The GDS merge and the picture are KLayout scripts on the DEF.
@@ -85,7 +85,11 @@ $(PNR)/9_final.gds: $(STAMPS)/9_final_gds.sha
 	GDS_DIR=$(PNR)/gds IN_DEF=$(PNR)/9_final.def OUT_GDS=$@ klayout -zz -r flow/gds.py \
 	  > $(PNR)/logs/gds.log 2>&1 || { tail -20 $(PNR)/logs/gds.log; exit 1; }
 
-final: $(PNR)/9_final.gds
+$(PNR)/9_final.png: $(PNR)/9_final.odb flow/route_image.py
+	IN_DEF=$(PNR)/9_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/route_image.py > $(PNR)/logs/image.log 2>&1 || { tail -20 $(PNR)/logs/image.log; exit 1; }
+
+final: $(PNR)/9_final.gds $(PNR)/9_final.png
 
 PICTURE_DEF ?= $(PNR)/9_final.def
 
@@ -97,12 +101,15 @@ picture:
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, one session a
 # corner so that no corner's timing leaks into another's view.
-views: $(PNR)/9_final.odb
+views: $(PNR)/9_final.odb $(PNR)/9_final.gds
 	@mkdir -p $(BUILD_DIR)/views $(PNR)/logs
 	for corner in slow typical fast; do \
 	  CORNER=$$corner IN_DB=$(PNR)/9_final.odb OUT_DB=$(BUILD_DIR)/views/unakite_lsc \
 	    $(call place_and_route,flow/views.tcl,$(PNR)/logs/views_$$corner.log) || exit 1; \
 	done
+	CORNER=typical MODE=shift IN_DB=$(PNR)/9_final.odb OUT_DB=$(BUILD_DIR)/views/unakite_lsc \
+	  $(call place_and_route,flow/views.tcl,$(PNR)/logs/views_shift.log)
+	cp $(PNR)/9_final.gds $(BUILD_DIR)/views/unakite_lsc.gds
 
 # The feed points of the bump array follow the outline and the M9 straps.
 bumps: $(PNR)/1_floorplan.odb
@@ -297,6 +304,13 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	  > $(CHECKS)/floorplan_case.log; test $$? -eq 1
 	grep -q "^FAIL pin sides: .*req_valid on south, expected west" $(CHECKS)/floorplan_case.log
 	test $$(grep -c "^FAIL" $(CHECKS)/floorplan_case.log) -eq 1
+	IN_DB=$(PNR)/4_scan_stitch.odb $(call place_and_route,tests/cases/final_checks/bad_layout.tcl,$(CHECKS)/final_checks_case.log)
+	grep -q "FAULT FOUND check_rows_filled" $(CHECKS)/final_checks_case.log
+	grep -q "FAULT FOUND check_taps_kept" $(CHECKS)/final_checks_case.log
+	grep -q "FAULT FOUND check_supply_pins" $(CHECKS)/final_checks_case.log
+	! GDS_DIR=$(CHECKS)/gds_case IN_DEF=$(PNR)/4_scan_stitch.def OUT_GDS=$(CHECKS)/gds_case/unrouted.gds \
+	  klayout -zz -r flow/gds.py > $(CHECKS)/gds_case.log 2>&1
+	grep -q "ERROR the DEF's nets name no via" $(CHECKS)/gds_case.log
 	@echo "every check failed on its bad input"
 
 # SIGN-OFF
