@@ -66,3 +66,33 @@ One row a run that decided something. Slack is setup at SS in ``func`` with 40 p
      - not run
      - 17,528 placed
      - First global route
+   * - routed, grid straps off-centre
+     - 61b0978 with the tree and route scripts of 8b2a387
+     - GDS
+     - +43.4 routed
+     - 0
+     - +12.4 at FF
+     - 59 tracks, no edge short
+     - 3,682 (all in the grid)
+     - 18,540 routed
+     - Centre the M8 straps (commit ec44325)
+   * - routed, straps mid-row, sign-off run 1
+     - 95eeab0
+     - GDS, whole sign-off
+     - +47.5 routed; sign-off slack passes
+     - 0
+     - +13.3 at FF
+     - 148 tracks, no edge short
+     - 0
+     - 18,557 routed
+     - Sign-off run 1
+   * - every port buffered
+     - 5ef70a3
+     - GDS
+     - +18.7 routed
+     - 0
+     - +12.0 at FF
+     - 156 tracks, no edge short
+     - 0
+     - 18,788 routed
+     - Sign-off run 1
