@@ -17,6 +17,8 @@ Results
      - pass, 36 of 36 items (setup, hold, recovery, removal, gating and pulse width in both modes at three corners)
    * - bench, equiv, coverage
      - pass (the final netlist is equivalent to the synthesized one; scan outputs are not compared)
+   * - power
+     - pass, 4 of 4 items (the macros' power is only what their Liberty and the limits state, so power and IR drop are estimates)
    * - structure
      - fail: the two scan lockup latches were not listed under allow
    * - electrical
@@ -43,4 +45,4 @@ Cause and fix
 What was not judged
 -------------------
 
-The run was still in its DRC windows, routing, clock, gate simulation, mutation, power and IR checks when this record was written, so those results are not in it. The DRC windows finished by then held markers, and the most frequent rules were V5.M6.AUX.2, M8.W.2, V7.M8.AUX.2, V2.M3.AUX.2 and M4.S.5. Whether each is a rule that stock blocks also break, which the sign-off does not count, is for its verdict to say.
+The run was still in its DRC windows, routing, clock, gate simulation, mutation and IR checks when this record was written, so those results are not in it. The DRC windows finished by then held markers, and the most frequent rules were V5.M6.AUX.2, M8.W.2, V7.M8.AUX.2, V2.M3.AUX.2 and M4.S.5. Whether each is a rule that stock blocks also break, which the sign-off does not count, is for its verdict to say.
