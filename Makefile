@@ -340,9 +340,14 @@ ci: check-tools
 # Every part runs, so that one failure does not hide the others.
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
-signoff: final views
+# SIGNOFF_FLAGS may add --record, which writes the run's figures to
+# runs/signoff.csv, and the number of cores.
+SIGNOFF_FLAGS ?= -j 4
+
+signoff: final
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
