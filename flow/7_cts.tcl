@@ -231,6 +231,154 @@ foreach clock [all_clocks] {
 }
 close $report
 
+# TREE TRIM
+# A gated subtree runs a level deeper than the free tree around it, and a
+# short branch of the free tree reaches its registers early, so whole
+# branches arrive up to 20 ps from the mean. The tree is walked from its
+# roots, and each buffer whose registers arrive on average more than
+# trim_window ps from their clock's mean takes the size that brings them
+# nearest, as long as its output slew stays under trim_slew ps. Walking from
+# the roots fixes a branch at its top before its leaves are looked at. A
+# leaf buffer whose registers stay early gets one more buffer ahead of them.
+# A resize leaves the wires as they are, so only the timing is updated
+# between tries.
+set trim_window 8.0
+set trim_slew 45.0
+set trim_cells {}
+foreach size {2 3 4 5 6f 8 10 12f 16f 24} {
+  lappend trim_cells BUFx${size}_ASAP7_75t_L
+}
+
+proc clock_tree_walk {means} {
+  set sink_mean [dict create]
+  foreach pin [register_clock_pins] {
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict set sink_mean [get_full_name $pin] [list $pin [dict get $means $clock]]
+  }
+  set order {}
+  set queue {}
+  foreach clock [all_clocks] {
+    lappend queue [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_property $clock sources]]]]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $sink_mean $pin]} {
+        continue
+      } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend order $inst
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [list $order $sink_mean]
+}
+
+proc tree_sinks {inst sink_mean} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue node]
+    foreach iterm [[[$node getFirstOutput] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set pin [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $sink_mean $pin]} {
+        lappend sinks [dict get $sink_mean $pin]
+      } elseif {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+        lappend queue $load
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sinks_gap {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    lassign $sink pin mean
+    set total [expr {$total + [get_property $pin arrival_max_rise] - $mean}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+proc output_slew {inst} {
+  set driver [$inst getFirstOutput]
+  return [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slew_max]
+}
+
+proc best_size {inst sinks cells slew_limit} {
+  set best_cell [[$inst getMaster] getName]
+  set best_gap [sinks_gap $sinks]
+  set slew_limit [expr {max($slew_limit, [output_slew $inst])}]
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set gap [sinks_gap $sinks]
+    if {abs($gap) < abs($best_gap) && [output_slew $inst] <= $slew_limit} {
+      set best_gap $gap
+      set best_cell $cell
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_cell]
+  return $best_gap
+}
+
+# The trim reads the wires from a global route of the new tree. With the
+# placement estimate, branches came out up to 10 ps off their routed
+# arrivals, late on the wide gated leaves of the decoders and early on the
+# small leaves of the free tree.
+foreach {layers share} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route
+estimate_parasitics -global_routing
+
+lassign [clock_tree_walk [mean_register_arrivals]] tree_order sink_mean
+set report [open $report_file a]
+set trimmed 0
+set added_trim_buffers 0
+foreach inst $tree_order {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [tree_sinks $inst $sink_mean]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set before [sinks_gap $sinks]
+  if {abs($before) <= $trim_window} {
+    continue
+  }
+  set gap [best_size $inst $sinks $trim_cells $trim_slew]
+  set net [[$inst getFirstOutput] getNet]
+  set leaf [expr {[llength [$net getITerms]] == [llength $sinks] + 1}]
+  if {$leaf && $gap < -$trim_window} {
+    global_route -start_incremental
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name tree_trim -net_name tree_trim]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set gap [best_size [$block findInst [get_full_name $buffer]] $sinks $trim_cells $trim_slew]
+    incr added_trim_buffers
+  }
+  incr trimmed
+  puts $report [format "tree_trim %s %s sinks %d gap_ps %.1f to %.1f" [$inst getName] \
+    [[$inst getMaster] getName] [llength $sinks] $before $gap]
+}
+puts $report "tree_trim_count $trimmed added_buffers $added_trim_buffers"
+close $report
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the trees are final.
