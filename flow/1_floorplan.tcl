@@ -473,10 +473,14 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 # POWER GRID
 # Rails on M1 and M2 and the macros' M4 stripes run horizontally. They reach
 # M9 by via stacks wherever they cross an M9 strap of their net. M8 straps run
-# along the middle of a row, narrow enough that the stacks of the rails on
-# either side pass them, and tie the M9 straps together. The M9 pattern
-# repeats with the macro columns, so every macro has a strap of each net over
-# its stripes. Stacks are two cuts wide to keep M3 to M7 free for signals.
+# along the middle of every row, the nets alternating, narrow enough that the
+# stacks of the rails on either side pass them, and tie the M9 straps
+# together. The M9 pattern repeats with the macro columns, so every macro has
+# a strap of each net over its stripes. Stacks are two cuts wide to keep M3 to
+# M7 free for signals.
+# The macros cut the M8 straps, so a macro column and the channel beside it
+# are fed along their M9 straps alone. With a pair of M8 straps every 20 rows
+# and 1.6 um of M9, VSS dropped 139 mV at the completion macros in sign-off.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 

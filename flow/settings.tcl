@@ -168,8 +168,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
 set m8_width 0.08
-set m8_pitch 5.40
-set m9_width 1.60
+set m8_pitch 0.54 ;# a strap of each net in every other row
+set m9_width 2.20 ;# 1.0 um apart, the spacing of wires this long
 set m9_pitch 6.48
 
 # SCAN
