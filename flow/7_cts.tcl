@@ -242,7 +242,7 @@ close $report
 # leaf buffer whose registers stay early gets one more buffer ahead of them.
 # A resize leaves the wires as they are, so only the timing is updated
 # between tries.
-set trim_window 8.0
+set trim_window 5.0
 set trim_slew 45.0
 set trim_cells {}
 foreach size {2 3 4 5 6f 8 10 12f 16f 24} {
