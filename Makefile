@@ -23,7 +23,7 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         cts route final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
-        xcheck-netlist own-checks
+        xcheck-netlist own-checks ir-estimate
 
 all: global_route
 
@@ -245,6 +245,20 @@ xcheck-netlist: $(FINAL_NETLIST) $(SIM_CELLS)
 	  status=$$?; grep XCHECK $(CHECKS)/xcheck_netlist.log | tail -20; \
 	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(CHECKS)/xcheck_netlist.log
 
+# IR ESTIMATE
+# The sign-off adds power.macro_mw to each macro's Liberty power. This
+# estimate takes the macros at the requirements' figures alone, and the cells'
+# power from the sign-off's power report of the same layout.
+POWER_REPORT ?= $(BUILD_DIR)/signoff/unakite_lsc/power/instances.tsv
+
+ir-estimate: $(PNR)/9_final.odb
+	@mkdir -p $(CHECKS)
+	for net in VDD VSS; do \
+	  NET=$$net IN_DB=$(PNR)/9_final.odb POWER_REPORT=$(POWER_REPORT) BUMPS=signoff/unakite_lsc.bumps.toml \
+	    OUT=$(CHECKS)/ir_$$net.csv $(call place_and_route,scripts/ir_estimate.tcl,$(CHECKS)/ir_$$net.log) || exit 1; \
+	  echo "$$net $$(grep 'Worstcase IR drop\|Percentage drop' $(CHECKS)/ir_$$net.log | tr -s ' ' | tr '\n' ' ')"; \
+	done
+
 own-checks: check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate xcheck-netlist
 
 # MURPHI MODELS, outside CI
@@ -349,7 +363,7 @@ signoff: final
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
-	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 clean:
