@@ -1,6 +1,10 @@
 include = ["signoff/unakite_lsc.limits.toml", "signoff/unakite_lsc.bumps.toml"]
 design = "design.json"
 
+# The timing audit traces each of the 3,700 ports on its own, which took over
+# the hour of a single time-out at this size.
+patience = 3
+
 # Both clocks come from one source at a fixed phase (axi_clk is clk divided
 # by two outside the block), so their crossings are timed paths.
 related_clocks = [["clk", "axi_clk"]]
