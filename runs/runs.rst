@@ -96,3 +96,33 @@ One row a run that decided something. Slack is setup at SS in ``func`` with 40 p
      - 0
      - 18,788 routed
      - Sign-off run 1
+   * - make signoff from a clean checkout, sign-off run 2
+     - c367430 (layout of 5ef70a3)
+     - GDS, whole sign-off
+     - +18.7 routed; sign-off +47.6
+     - 0
+     - +12.0 at FF; sign-off +10.9
+     - 156 tracks, no edge short
+     - 0
+     - 18,788 routed
+     - Sign-off run 2
+   * - tree trim on a global route
+     - e9e0625
+     - GDS
+     - +33.1 routed
+     - 0
+     - +12.2 at FF
+     - 151 tracks, no edge short
+     - 0
+     - 18,779 routed
+     - Tree trim and the widened grid
+   * - widened grid, 5 ps trim window
+     - a30e1a7
+     - GDS, whole sign-off
+     - +52.0 routed
+     - 0
+     - +15.9 at FF
+     - 162 tracks, no edge short
+     - 0
+     - 18,859 routed
+     - Tree trim and the widened grid; Sign-off run 3
