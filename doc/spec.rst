@@ -373,7 +373,7 @@ The power grid has M1 and M2 rails in the rows, horizontal straps on M8 and vert
 
 The first global route reports overflow by layer, M6 above all, and no floorplan is accepted without it. The router holds back 0.25 of M2 and M3 and 0.15 of M4 to M7, so that the obstructions (stacks, macros, rails) and the reserve together take about a quarter of each layer.
 
-The M8 straps are 0.08 um wide, one a net every 5.40 um, centred mid-row so that the rail stacks on either side keep the M8 and V8 spacing. The M9 straps are 1.6 um wide, one a net every 6.48 um.
+The M8 straps are 0.08 um wide, one a net every 0.54 um (in every other row), centred mid-row so that the rail stacks on either side keep the M8 and V8 spacing. The macros cut them, so the macro columns are fed along their M9 straps, and the straps are dense to carry that current sideways. The M9 straps are 2.2 um wide, one a net every 6.48 um, which leaves the 1.0 um that wires of the core's height need between them. The sign-off adds ``power.macro_mw`` to each macro's Liberty power, so it judges a 64x64 macro at 6.47 mW; ``make ir-estimate`` gives the drop with the macros at 2.0 and 0.8 mW.
 
 DFT
 ---

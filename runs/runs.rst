@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record`` (Sign-off run 3). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
