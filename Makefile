@@ -313,11 +313,19 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	printf '%s\n' tests/cases/gate/unakite_lsc_faults.v tests/ring/ring_gate_tb.sv > $(CHECKS)/ring_case.f
 	! $(call simulate_netlist,$(CHECKS)/ring_case.f,$(SIM_CELLS),$(CHECKS)/ring_case.log)
 	grep -q "RING FAIL cycle 2 (core reset)" $(CHECKS)/ring_case.log
+	printf '%s\n' tests/cases/gate/unakite_lsc_faults.v tests/xcheck/tb_xcheck.sv > $(CHECKS)/xcheck_netlist_case.f
+	! $(call simulate_netlist,$(CHECKS)/xcheck_netlist_case.f,$(SIM_CELLS),$(CHECKS)/xcheck_netlist_case.log)
+	grep -q "XCHECK FAIL scan_out is unknown" $(CHECKS)/xcheck_netlist_case.log
 	sed -f tests/cases/floorplan/pin_on_wrong_edge.sed $(PNR)/4_scan_stitch.def > $(CHECKS)/floorplan_case.def
 	python3 scripts/check_floorplan.py --chains $(PNR)/reports/4_scan_chains.rpt $(CHECKS)/floorplan_case.def \
 	  > $(CHECKS)/floorplan_case.log; test $$? -eq 1
 	grep -q "^FAIL pin sides: .*req_valid on south, expected west" $(CHECKS)/floorplan_case.log
 	test $$(grep -c "^FAIL" $(CHECKS)/floorplan_case.log) -eq 1
+	sed -f tests/cases/floorplan/scan_out_ungated.sed $(PNR)/4_scan_stitch.def > $(CHECKS)/scan_out_case.def
+	python3 scripts/check_floorplan.py --chains $(PNR)/reports/4_scan_chains.rpt $(CHECKS)/scan_out_case.def \
+	  > $(CHECKS)/scan_out_case.log; test $$? -eq 1
+	grep -q "^FAIL scan chains: .*chain 3 reaches scan_out\[3\] without an AND gate with scan_en" $(CHECKS)/scan_out_case.log
+	test $$(grep -c "^FAIL" $(CHECKS)/scan_out_case.log) -eq 1
 	IN_DB=$(PNR)/4_scan_stitch.odb $(call place_and_route,tests/cases/final_checks/bad_layout.tcl,$(CHECKS)/final_checks_case.log)
 	grep -q "FAULT FOUND check_rows_filled" $(CHECKS)/final_checks_case.log
 	grep -q "FAULT FOUND check_taps_kept" $(CHECKS)/final_checks_case.log

@@ -31,7 +31,7 @@ Clocks and resets
      - scan shift enable and test mode, both low in functional operation
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - eight scan chains, stitched in the layout
+     - eight scan chains, stitched in the layout; ``scan_out`` is low while ``scan_en`` is low
    * - ``irq``
      - out
      - interrupt, level, high while any enabled interrupt status bit is set

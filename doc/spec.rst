@@ -378,7 +378,7 @@ The M8 straps are 0.08 um wide, one a net every 0.54 um (in every other row), ce
 DFT
 ---
 
-Eight scan chains of about 2,000 flops each, balanced within one flop, are shifted at 100 MHz. Flops are swapped to ``SDFH`` after the floorplan and stitched by location after the first global placement. ``SDFH`` has only a QN output, so the chains invert, and the scan shift simulation expects that. A chain that changes clock gets a lockup latch. The reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from ``scan_en``. The macros are not scanned.
+Eight scan chains of about 2,000 flops each, balanced within one flop, are shifted at 100 MHz. Flops are swapped to ``SDFH`` after the floorplan and stitched by location after the first global placement. ``SDFH`` has only a QN output, so the chains invert, and the scan shift simulation expects that. A chain that changes clock gets a lockup latch. Each chain reaches its ``scan_out`` port through an AND gate with ``scan_en``, so that the port is low in function mode, as the RTL ties it, and carries no flop without reset. The reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from ``scan_en``. The macros are not scanned.
 
 ECO
 ---

@@ -103,6 +103,8 @@ set ordered [lsort -command serpentine_order $ordered]
 # wherever a chain passes from one clock to the other.
 set flop_count [llength $ordered]
 set lockup [$db findMaster $lockup_master]
+set scan_out_gate [$db findMaster $scan_out_gate_master]
+set scan_enable_net [port_net scan_en]
 set lockup_count 0
 set report [open $report_dir/4_scan_chains.rpt w]
 puts $report "chains $scan_chain_count"
@@ -153,11 +155,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend chain_lines "  flop [$flop getName]"
   }
 
-  # The scan output port leaves its tie-off, whose dead drivers are removed.
+  # The last flop reaches the scan output port through an AND gate with
+  # scan_en, so that the port is low in function mode, as the RTL ties it,
+  # and never carries a flop without reset. The port leaves its tie-off,
+  # whose dead drivers are removed.
+  set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_enable_net
+  set gated_net [odb::dbNet_create $block "scan_out_gate_$chain\_y"]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation {*}[$previous_flop getLocation]
+  $gate setPlacementStatus PLACED
+  lappend chain_lines "  gate [$gate getName]"
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous_net
+  $out_port connect $gated_net
   while {$old_net ne "NULL" && [$old_net getITermCount] <= 1 && [$old_net getBTermCount] == 0} {
     set driver [$old_net getFirstOutput]
     odb::dbNet_destroy $old_net

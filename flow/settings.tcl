@@ -176,6 +176,9 @@ set m9_pitch 6.48
 set scan_chain_count 8
 set scan_band_height 2.16
 set lockup_master DLLx1_ASAP7_75t_R
+# Gate between the last flop of each chain and its scan output: an AND with
+# scan_en, which holds the output low in function mode.
+set scan_out_gate_master AND2x2_ASAP7_75t_R
 set synchronizer_pattern {^u_(core|axi)_reset[./]}
 
 # SPARES

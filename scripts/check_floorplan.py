@@ -574,6 +574,18 @@ def check_chains(report, design, settings, directions, chain_report):
             return clock_root(net_of.get((owner, "A")), depth + 1)
         return None
 
+    def buffered_from_port(net, depth=0):
+        """The port that drives a net through buffers only, or None."""
+        for owner, pin in design["nets"].get(net, []):
+            if owner == "PIN":
+                return pin
+        if depth > 64 or net not in driver_by_net:
+            return None
+        owner, _ = driver_by_net[net]
+        if re.match(r"^(BUF|HB)", components[owner]["master"]):
+            return buffered_from_port(net_of.get((owner, "A")), depth + 1)
+        return None
+
     def next_elements(net):
         found = []
         queue = [net]
@@ -593,6 +605,9 @@ def check_chains(report, design, settings, directions, chain_report):
                     found.append(("flop", owner))
                 elif master.startswith("DLL") and pin == "D":
                     found.append(("latch", owner))
+                elif master.startswith("AND2") and pin == "A":
+                    if buffered_from_port(net_of.get((owner, "B"))) == "scan_en":
+                        found.append(("gate", owner))
                 elif re.match(r"^(BUF|INV|HB)", master) and pin == "A":
                     output = net_of.get((owner, "Y"))
                     if output:
@@ -617,6 +632,7 @@ def check_chains(report, design, settings, directions, chain_report):
         previous_clock = None
         latch_pending = False
         last = None
+        gated = False
         while True:
             elements = next_elements(net)
             if len(elements) != 1:
@@ -626,9 +642,17 @@ def check_chains(report, design, settings, directions, chain_report):
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     faults.append(f"chain {chain} ends at {name}")
+                if not gated:
+                    faults.append(f"chain {chain} reaches {name} without an AND gate with scan_en")
                 if last and re.search(" ".join(settings["synchronizer_pattern"]), last):
                     faults.append(f"chain {chain} ends on the synchronizer flop {last}")
                 break
+            if kind == "gate":
+                if gated:
+                    faults.append(f"chain {chain} passes a second scan_en gate at {name}")
+                gated = True
+                net = net_of.get((name, "Y"))
+                continue
             if kind == "latch":
                 latch_pending = True
                 lockups += 1

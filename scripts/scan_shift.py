@@ -18,6 +18,7 @@ def read_chains(path):
     chains = []
     flops = []
     lockups = []
+    gates = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.rstrip("\n")
@@ -28,6 +29,8 @@ def read_chains(path):
                 flops.append(words[1])
             elif text.startswith("  lockup ") and len(words) == 2:
                 lockups.append(words[1])
+            elif text.startswith("  gate ") and len(words) == 2:
+                gates.append(words[1])
             elif words[0] == "chains" and len(words) == 2 and declared_chains is None:
                 declared_chains = int(words[1])
             elif words[0] == "flops" and len(words) == 2 and declared_flops is None:
@@ -46,15 +49,18 @@ def read_chains(path):
                                      f" and lists {len(flops)} and {len(lockups)}")
                 if length == 0:
                     raise ValueError(f"{path}:{number}: chain {index} is empty")
+                if len(gates) > 1:
+                    raise ValueError(f"{path}:{number}: chain {index} lists {len(gates)} output gates")
                 chains.append({"length": length, "lockups": latch_count, "clocks": clocks,
                                "first": flops[0], "last": flops[-1]})
                 flops = []
                 lockups = []
+                gates = []
             else:
                 raise ValueError(f"{path}:{number}: line not understood: {text[:80]}")
     if declared_chains is None or declared_flops is None or declared_lockups is None:
         raise ValueError(f"{path}: the chains, flops or lockups total is missing")
-    if flops or lockups:
+    if flops or lockups or gates:
         raise ValueError(f"{path}: {len(flops)} flops after the last chain line")
     if len(chains) != declared_chains:
         raise ValueError(f"{path}: {declared_chains} chains declared, {len(chains)} listed")

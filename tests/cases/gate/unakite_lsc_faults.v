@@ -1,4 +1,5 @@
 // Small stand-in netlist of the top with scan and ring faults, for the gate-level benches' own tests.
+// Its scan outputs come straight from flops without reset, which the four-state check must find.
 module unakite_lsc (
   input  wire         clk,
   input  wire         axi_clk,
