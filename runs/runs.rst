@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record`` (Sign-off run 3). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record`` (Sign-off run 4). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,13 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,859 routed
      - Tree trim and the widened grid; Sign-off run 3
+   * - scan outputs gated with ``scan_en``, sign-off run 4
+     - b143e62
+     - GDS, whole sign-off
+     - +27.2 routed; sign-off +43.7
+     - 0
+     - +7.1 at FF; sign-off +7.8
+     - 132 tracks, no edge short
+     - 0
+     - 18,848 routed
+     - Sign-off run 4
