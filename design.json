@@ -62,6 +62,7 @@
       "+test=latency",
       "+test=switch",
       "+test=copy_stress",
+      "+test=flips",
       "+test=resets",
       "+test=writes",
       "+test=credits",

@@ -109,7 +109,8 @@ package lsc_tb_pkg;
     int            depth [0:1];
     int            rd_lat = 9;
     int            wr_lead = 8;
-    int            credit_policy;      // 0 at once, 1 alternate cycles, 2 random, 3 held
+    int            credit_policy;      // 0 at once, 1 alternate cycles, 2 random, 3 held, 4 given by the run
+    bit            give [0:1];         // credit wanted this cycle under policy 4
     int            credit_delay = 16;  // from own reset release to the first credit
     int            stall_percent;
     longint        hold_writes_until = -1;
@@ -383,6 +384,7 @@ package lsc_tb_pkg;
           1: allowed = (cycle % 2) == s;
           2: allowed = drawn;
           3: allowed = 0;
+          4: allowed = give[s];
           default: allowed = 1;
         endcase
         if (cycle >= credit_start && owed[s] > 0 && allowed) begin

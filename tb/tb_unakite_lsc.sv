@@ -178,6 +178,14 @@ module tb_unakite_lsc;
   int           rresp_ready_percent = 100;
   bit           golden_unsafe [0:7];
 
+  // HELD REQUESTS AND COPY CREDITS
+
+  int           flips_rank = 2;
+  int           flips_device = 11;
+  int           held_pair = -1;       // copy column pair whose write gets no credits
+  bit           release_at_accept;
+  longint       release_cycle = -1;
+
   // RESET SCHEDULE
 
   longint       core_reset_at = -1;
@@ -230,6 +238,8 @@ module tb_unakite_lsc;
   bit [7:0]     pull_tag [0:2];
   bit           pull_valid [0:2];
   int           accepted_count;
+  longint       accept_cycle = -1;
+  int           accept_flips [0:1];   // flips seen one and two cycles after it
   int           completed_count;
   int           window_count;
   bit           window_on;
@@ -585,6 +595,7 @@ module tb_unakite_lsc;
     end
     ha_q.push_back(o);
     accepted_count++;
+    accept_cycle = cyc;
     recent.push_back(key);
     if (recent.size() > 64) void'(recent.pop_front());
     pend_valid = 0;
@@ -609,6 +620,25 @@ module tb_unakite_lsc;
   // Lines that the copy did not convert, or whose write was cut by a reset, have no known contents.
   function automatic void forget_outstanding_writes();
     foreach (ha_q[i]) if (ha_q[i].write) golden_bad[ha_q[i].key] = 1;
+  endfunction
+
+  // One credit at a time on each subchannel, and none after the copy reads of
+  // the held column pair, so that its copy write waits in the queue. With
+  // release_at_accept set, the write gets both credits in the cycle that the
+  // presented request is accepted and is picked while the request is in the skid.
+  function automatic void steer_credits(ref lsc_ports_t p);
+    for (int s = 0; s < 2; s++) begin
+      bit held;
+      held = held_pair >= 0 && model.copy_index == held_pair && model.copy_read_seen[s];
+      sched.give[s] = !held && model.credits[s] == 0;
+    end
+    if (release_at_accept && pend_valid && p.req_ready === 1'b1) begin
+      sched.give[0] = 1;
+      sched.give[1] = 1;
+      release_at_accept = 0;
+      release_cycle = cyc;
+      held_pair = -1;
+    end
   endfunction
 
   // ONE CYCLE
@@ -761,6 +791,7 @@ module tb_unakite_lsc;
       sched.take(p);
       sched.capture(p);
     end
+    if (sched.credit_policy == 4) steer_credits(p);
     sched.tick(p);
 
     // home agent: requests
@@ -818,6 +849,8 @@ module tb_unakite_lsc;
     end
     if (p.req_valid && p.req_ready === 1'b1) request_accepted();
     if (p.cpl_valid === 1'b1 && p.cpl_ready) completion_taken();
+    if (cyc == accept_cycle + 1) accept_flips[0] = model.flips;
+    if (cyc == accept_cycle + 2) accept_flips[1] = model.flips;
 
     // req_ready must be high while the counts allow a request
     if (model_on && ready_check_on && !core_quiet) begin
@@ -1286,6 +1319,146 @@ module tb_unakite_lsc;
     if (model.switches_done < 2) fail("copy of rank 5 did not finish");
     drain();
     read_expect(MAP_BASE + 12'(4 * (160 + 31)), {25'd0, 5'd9, 2'd2}, 32'h0000_007F, "of rank 5");
+  endtask
+
+  // Presents a request while the completion buffer is full, lets the copy run
+  // up to the write of column pair `pair` and then frees one completion slot.
+  // The copy stays held after the acceptance, so that the next request is
+  // presented before that write is picked.
+  task automatic hold_header(bit write, int bank, int row, int pair, bit at_flip, output lsc_line line);
+    bit [4:0] pair_bank;
+    bit [16:0] pair_row;
+    bit [6:0] pair_col;
+    int flips_start;
+    int flips_seen;
+    int taken;
+    string kind;
+    longint present_cycle;
+    longint deadline;
+
+    // present
+    held_pair = pair;
+    pend_write = write;
+    pend_rank = 3'(flips_rank);
+    pend_bank = 5'(bank);
+    pend_row = 17'(row);
+    pend_col = 0;
+    pend_half = 0;
+    pend_data = rng.line();
+    if (write) choose_write_tag();
+    else pend_tag = 8'(rng.below(256));
+    pend_valid = 1;
+    @(posedge clk);
+    present_cycle = cyc;
+    flips_start = model.flips;
+
+    // copy write of the pair waiting for its credits
+    deadline = cyc + 4000;
+    while (!(model.copy_index == pair && model.copy_read_seen[0] && model.copy_read_seen[1]) && cyc < deadline) @(posedge clk);
+    if (cyc >= deadline) fail($sformatf("copy reads of column pair %0d not seen", pair));
+    wait_cycles(40);
+    model.walk_address(pair, pair_bank, pair_row, pair_col);
+    read_expect(REG_COPY_POSITION, {pair_col, pair_row, pair_bank, 3'(flips_rank)}, 32'hFFFF_FFFF, "with the copy write held");
+    read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + pair_bank)), {7'd0, 18'(pair_row), 5'(flips_device), 2'd1},
+                32'hFFFF_FFFF, "of the bank in copy");
+    if (pair_bank > 0)
+      read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + pair_bank - 1)), {7'd0, 18'(model.copy_rows), 5'(flips_device), 2'd2},
+                  32'hFFFF_FFFF, "of the bank copied last");
+    if (!pend_valid) fail($sformatf("request to b%0d row %0d accepted before the copy reached column pair %0d", bank, row, pair));
+
+    // one completion slot freed
+    release_at_accept = at_flip;
+    taken = completed_count;
+    cpl_ready_low = 0;
+    deadline = cyc + 200;
+    while (completed_count == taken && cyc < deadline) @(posedge clk);
+    cpl_ready_low = 1;
+    while (pend_valid && cyc < deadline) @(posedge clk);
+    if (pend_valid) begin
+      fail($sformatf("request to b%0d row %0d not accepted after a completion", bank, row));
+      return;
+    end
+    line = model.outstanding[model.outstanding.size() - 1];
+
+    // flips picked up to the cycle before the earliest insertion
+    while (cyc < accept_cycle + 2) @(posedge clk);
+    flips_seen = accept_flips[1] - flips_start;
+    kind = write ? "write" : "read";
+    $display("note: %s to b%0d row %0d held from cycle %0d, accepted in cycle %0d after %0d flips",
+             kind, bank, row, present_cycle, accept_cycle, flips_seen);
+    if (flips_seen < 2) fail($sformatf("request to b%0d row %0d was held across %0d flips, not two", bank, row, flips_seen));
+    if (at_flip && (release_cycle != accept_cycle || accept_flips[1] != accept_flips[0] + 1))
+      fail($sformatf("column pair %0d not flipped in the cycle after the acceptance", pair));
+  endtask
+
+  // Checks the form of a held request's command against the mode it must
+  // have taken at insertion.
+  function automatic void check_held(lsc_line line, bit paired, string what);
+    if (line == null) return;
+    if (line.slot < 0) fail($sformatf("held %s was never picked", what));
+    else if (line.paired != paired)
+      fail($sformatf("held %s went out %s, expected %s", what, line.paired ? "paired" : "independent", paired ? "paired" : "independent"));
+  endfunction
+
+  task automatic run_flips();
+    lsc_line converted;
+    lsc_line ahead;
+    lsc_line at_flip;
+    longint deadline;
+    max_cycles = 20000;
+    model.exact = 0;
+    sched.credit_policy = 4;
+    power_up();
+    set_threshold(32'hFFFF_FFFF);
+    write_ok(REG_COPY_ROWS, 4);
+    write_ok(REG_COPY_COLUMNS, 1);
+
+    // completion buffer filled with reads of rank 0
+    cpl_ready_low = 1;
+    for (int i = 0; i < 62; i++) send_request(0, 0, i % 32, 5, i / 32, i % 2);
+    deadline = cyc + 2000;
+    while ((model.queue.size() > 0 || model.pipe.size() > 0 || !sched.idle()) && cyc < deadline) @(posedge clk);
+    wait_cycles(20);
+    if (model.outstanding.size() != 62) fail($sformatf("%0d requests outstanding, expected 62", model.outstanding.size()));
+
+    // A write to row 0 is held across the flips of rows 0 and 1 and enters
+    // with row 2 in copy, so the last flipped row is not its own.
+    write_ok(REG_SWITCH, {1'b1, 20'd0, 3'(flips_rank), 3'd0, 5'(flips_device)});
+    hold_header(1, 0, 0, 2, 0, converted);
+
+    // A read to row 3 of bank 1 is held across the flips of b0 rows 2 and 3
+    // and b1 row 0, and enters independent with b1 row 1 in copy.
+    hold_header(0, 1, 3, 5, 0, ahead);
+
+    // A read to the last row of bank 2, accepted in the cycle before that
+    // row flips, is in the look-up stage when the bank is set paired.
+    hold_header(0, 2, 3, 11, 1, at_flip);
+
+    // rest of the copy
+    sched.credit_policy = 0;
+    cpl_ready_low = 0;
+    deadline = cyc + 12000;
+    while (model.switches_done < 1 && cyc < deadline) @(posedge clk);
+    if (model.switches_done < 1) fail($sformatf("copy of rank %0d did not finish", flips_rank));
+    drain();
+    check_held(converted, 1, "write to b0 row 0");
+    check_held(ahead, 0, "read to b1 row 3");
+    check_held(at_flip, 1, "read to b2 row 3");
+
+    // converted lines read back
+    send_request(0, flips_rank, 0, 0, 0, 0);
+    send_request(0, flips_rank, 0, 0, 0, 1);
+    send_request(0, flips_rank, 1, 3, 0, 0);
+    send_request(0, flips_rank, 2, 3, 0, 0);
+    send_request(0, flips_rank, 2, 3, 0, 1);
+    drain();
+
+    // Bit 0 is left out: it is named for a crossing, and the interface does
+    // not say whether a SWITCH write sets it.
+    read_expect(REG_IRQ_STATUS, 32'h2, 32'h0000_001E, "after the copy");
+    read_expect(REG_COPY_POSITION, {7'd0, 17'd3, 5'd31, 3'(flips_rank)}, 32'hFFFF_FFFF, "after the copy");
+    for (int b = 0; b < 32; b += 5)
+      read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + b)), {7'd0, 18'd4, 5'(flips_device), 2'd2}, 32'hFFFF_FFFF, "after the copy");
   endtask
 
   task automatic run_resets();
@@ -1787,6 +1960,7 @@ module tb_unakite_lsc;
       "latency":     run_latency();
       "switch":      run_switch();
       "copy_stress": run_copy_stress();
+      "flips":       run_flips();
       "resets":      run_resets();
       "writes":      run_writes();
       "credits":     run_credits();
