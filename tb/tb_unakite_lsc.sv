@@ -1394,10 +1394,13 @@ module tb_unakite_lsc;
   // Checks the form of a held request's command against the mode it must
   // have taken at insertion.
   function automatic void check_held(lsc_line line, bit paired, string what);
+    string sent;
+    string wanted;
     if (line == null) return;
+    sent = line.paired ? "paired" : "independent";
+    wanted = paired ? "paired" : "independent";
     if (line.slot < 0) fail($sformatf("held %s was never picked", what));
-    else if (line.paired != paired)
-      fail($sformatf("held %s went out %s, expected %s", what, line.paired ? "paired" : "independent", paired ? "paired" : "independent"));
+    else if (line.paired != paired) fail($sformatf("held %s went out %s, expected %s", what, sent, wanted));
   endfunction
 
   task automatic run_flips();
