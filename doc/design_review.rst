@@ -123,7 +123,7 @@ Each serious finding has a bench run or a flow stage that covers it. None of the
      - A header held before insertion across two row flips compares only with the last flipped row and enters in the wrong mode.
      - serious
      - The mode is decided at insertion from the map word and the live copy position. Map writes make the header in the look-up stage read the map again.
-     - run ``switch``, pipeline model
+     - runs ``switch`` and ``flips``, pipeline model
    * - SR-5
      - One request to the row in copy holds the head of the completion order, so every rank stalls for the whole row.
      - serious

@@ -397,7 +397,7 @@ Verification plan
 
 This specification and a behavioural reference model come before the RTL. The model gives the per-cycle pick trace and all completions. The self-checking testbench is written from this specification and Unakite-LSC Interface, independently of the RTL, and compares the block with the model.
 
-A header held before insertion across two flips has no bench case of its own. It is covered by the pipeline model (Protocol models) and, in part, by the requests that run ``switch`` sends in the cycle of a flip.
+Run ``flips`` holds request headers before insertion across two or more row flips and checks the mode that each enters in, for a converted row and for a row that the copy has not reached. The pipeline model (Protocol models) covers the hazard as well.
 
 The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and all of them together stay under 40 s in simulation.
 
@@ -424,6 +424,9 @@ The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL
      - none
    * - ``+test=copy_stress``
      - switch started by ``SWITCH`` with the completion buffer and the queue full of requests to the column pair in copy, copy finishes, all completions checked
+     - none
+   * - ``+test=flips``
+     - requests held before insertion across two or more row flips of a short copy, to a converted row and to a row not yet reached, and one accepted in the cycle before the last flip of a bank
      - none
    * - ``+test=resets``
      - core reset alone in mid-traffic with an access in the first cycle after it, AXI reset alone in mid-traffic with an access in the first ``axi_clk`` cycle after it, scheduler reset released before and after the block within the integration rule, ring crossing through both resets
