@@ -23,7 +23,7 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         cts route final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
-        xcheck-netlist own-checks ir-estimate
+        xcheck-netlist own-checks ir-estimate eco-sources eco-bench
 
 all: global_route
 
@@ -274,6 +274,27 @@ model:
 	  tail -4 $(BUILD_DIR)/model/$$name.log; \
 	  test $$status -eq 0 && grep -q "No error found" $(BUILD_DIR)/model/$$name.log || exit 1; \
 	done
+
+# ECO REVISION
+# The revision for the scheduler that holds a merged pair in two of its slots
+# on each subchannel. Its sources are a copy of the frozen ones with the
+# patches of eco/ applied, and its design description names the copy.
+ECO = $(BUILD_DIR)/eco
+ECO_SOURCES = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(STAMPS)/eco_sources.sha: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/models/*.v doc/*.rst) design.json \
+    eco/sources.py $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sha
+	python3 eco/sources.py --out $(ECO_SOURCES) $(ECO_PATCHES)
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+eco-bench: $(ECO_SOURCES)/design.json
+	python3 tools/bench.py --design $(ECO_SOURCES)/design.json --log-dir $(ECO)/bench \
+	  $(addprefix --library ,$(subst tb/models/,$(ECO_SOURCES)/tb/models/,$(SIM_LIBRARIES)))
 
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb

@@ -269,6 +269,17 @@ A paired pick P merges with its buddy B when B is ready, paired, of the same typ
 
 Requests to one line keep their order, because of rule 2 and because the scheduler never reorders commands to one line. Requests to different lines may be sent in any order that the rules above give; the reference model gives the exact order.
 
+Revision for the two-slot scheduler
+-----------------------------------
+
+The scheduler's next revision holds a merged pair in two of its queue slots on each subchannel. The block has a revision for it, which the engineering change in ``eco/`` makes from the frozen design. Both revisions are delivered, and only the credit rules below differ.
+
+- A paired entry whose buddy is ready for a merge (the merge rule above) needs two credits on each subchannel. With fewer it is not picked, neither as a merged pair nor as a lone line, and it reserves both subchannels as the oldest ready entry does.
+- A merged pair consumes two credits on each subchannel in its pick cycle.
+- The scheduler returns both credits of a merged pair on each subchannel, one pulse a cycle, once the pair has issued.
+
+The copy's write is always merged, so it needs two credits on each subchannel too. A lone paired line and an independent line need and consume one credit as before.
+
 Mode switch and background copy
 --------------------------------
 
