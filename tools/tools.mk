@@ -19,5 +19,6 @@ simulate = poppy sim -f $(1) $(addprefix -v ,$(SIM_LIBRARIES)) --timescale 1ns/1
 run_bench = python3 tools/bench.py --log-dir $(1) $(addprefix --library ,$(SIM_LIBRARIES))
 
 # EQUIVALENCE
-# $(call prove_equal,NETLIST,SYNTHESIS_DIR,WORK_DIR)
-prove_equal = python3 tools/eqcheck/run_job.py --netlist $(1) --synth $(2) --work $(3) --threads $(THREADS)
+# $(call prove_equal,NETLIST,SYNTHESIS_DIR,WORK_DIR[,DESIGN_JSON])
+prove_equal = python3 tools/eqcheck/run_job.py --netlist $(1) --synth $(2) --work $(3) --threads $(THREADS) \
+  $(if $(4),--design $(4))
