@@ -23,7 +23,7 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         cts route final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
-        xcheck-netlist own-checks ir-estimate eco-sources eco-bench
+        xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence
 
 all: global_route
 
@@ -295,6 +295,72 @@ eco-sources: $(ECO_SOURCES)/design.json
 eco-bench: $(ECO_SOURCES)/design.json
 	python3 tools/bench.py --design $(ECO_SOURCES)/design.json --log-dir $(ECO)/bench \
 	  $(addprefix --library ,$(subst tb/models/,$(ECO_SOURCES)/tb/models/,$(SIM_LIBRARIES)))
+
+# ECO LAYOUT
+# The change is made on the routed base layout, whose cells and clock tree
+# stay where they are. The new cells take the place of fill, and only the
+# nets that the change touches are routed again.
+ECO_PNR = $(ECO)/pnr
+ECO_SCRIPTS = eco/layout.tcl eco/two_slot.tcl eco/place_in_fill.tcl
+
+$(STAMPS)/eco_1_global_route.sha: $(PNR)/9_final.odb $(ECO_SCRIPTS) $(FLOW_SHARED) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_PNR)/eco_1_global_route.odb: $(STAMPS)/eco_1_global_route.sha
+	@mkdir -p $(ECO_PNR)
+	IN_DB=$(PNR)/9_final.odb OUT_DB=$@ \
+	  $(call place_and_route,eco/layout.tcl,$(ECO_PNR)/eco_1_global_route.log) \
+	  || { tail -30 $(ECO_PNR)/eco_1_global_route.log; exit 1; }
+
+$(STAMPS)/eco_2_route.sha: $(ECO_PNR)/eco_1_global_route.odb eco/route.tcl $(FLOW_SHARED) FORCE
+	$(stamp)
+
+$(ECO_PNR)/eco_2_route.odb: $(STAMPS)/eco_2_route.sha
+	IN_DB=$(ECO_PNR)/eco_1_global_route.odb OUT_DB=$@ \
+	  $(call place_and_route,eco/route.tcl,$(ECO_PNR)/eco_2_route.log) \
+	  || { tail -30 $(ECO_PNR)/eco_2_route.log; exit 1; }
+
+# The base's final stage fills, checks and writes the outputs.
+$(STAMPS)/eco_3_final.sha: $(ECO_PNR)/eco_2_route.odb flow/9_final.tcl eco/report.tcl scripts/check_final.tcl \
+    scripts/clock_arrivals.tcl $(FLOW_SHARED) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_PNR)/eco_3_final.odb: $(STAMPS)/eco_3_final.sha
+	BUILD_DIR=$(ECO) IN_DB=$(ECO_PNR)/eco_2_route.odb OUT_DB=$@ \
+	  $(call place_and_route,flow/9_final.tcl,$(ECO_PNR)/eco_3_final.log) \
+	  || { tail -30 $(ECO_PNR)/eco_3_final.log; exit 1; }
+	BUILD_DIR=$(ECO) IN_DB=$@ REPORT=$(ECO_PNR)/eco_3_final_timing.rpt \
+	  $(call place_and_route,eco/report.tcl,$(ECO_PNR)/eco_3_report.log) \
+	  || { tail -30 $(ECO_PNR)/eco_3_report.log; exit 1; }
+	@grep "worst_slack" $(ECO_PNR)/eco_3_final_timing.rpt
+
+$(ECO_PNR)/eco_3_final.v $(ECO_PNR)/eco_3_final.def: $(ECO_PNR)/eco_3_final.odb ;
+
+$(ECO_PNR)/eco_3_final.gds: $(ECO_PNR)/eco_3_final.odb flow/gds.py
+	GDS_DIR=$(ECO_PNR)/gds IN_DEF=$(ECO_PNR)/eco_3_final.def OUT_GDS=$@ klayout -zz -r flow/gds.py \
+	  > $(ECO_PNR)/gds.log 2>&1 || { tail -20 $(ECO_PNR)/gds.log; exit 1; }
+
+eco: $(ECO_PNR)/eco_3_final.gds
+
+eco-views: $(ECO_PNR)/eco_3_final.odb $(ECO_PNR)/eco_3_final.gds
+	@mkdir -p $(ECO)/views
+	for corner in slow typical fast; do \
+	  CORNER=$$corner IN_DB=$(ECO_PNR)/eco_3_final.odb OUT_DB=$(ECO)/views/unakite_lsc \
+	    $(call place_and_route,flow/views.tcl,$(ECO_PNR)/views_$$corner.log) || exit 1; \
+	done
+	CORNER=typical MODE=shift IN_DB=$(ECO_PNR)/eco_3_final.odb OUT_DB=$(ECO)/views/unakite_lsc \
+	  $(call place_and_route,flow/views.tcl,$(ECO_PNR)/views_shift.log)
+	cp $(ECO_PNR)/eco_3_final.gds $(ECO)/views/unakite_lsc.gds
+
+# The synthesis of the revision's RTL gives the equivalence check its hints
+# and sign-off its reference netlist.
+$(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(ECO)/synth
+	BUILD_DIR=$(ECO) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(ECO_SOURCES)/design.json"))["files"])'),$(ECO)/synth/synth.log) \
+	  || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+
+eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
+	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
 
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb

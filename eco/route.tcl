@@ -6,6 +6,13 @@ read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set stem [file rootname $::env(OUT_DB)]
+
+# Setup slack that the flavour swaps aim for on the extracted wires
+set eco_setup_margin 15
+
+proc worst_setup_path {} {
+  return [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack -group_path_count 1] 0]
+}
 set report_file $stem.rpt
 file delete $report_file
 
@@ -16,6 +23,44 @@ detailed_route -output_drc $stem.drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {
   error "the design has unrouted nets"
 }
+
+# LAST SETUP MISSES
+# On the extracted wires, the cells of the worst path take the SLVT flavour
+# until every path meets the margin. The flavours share footprint and pins,
+# so nothing moves and no wire changes.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set swapped {}
+for {set round 0} {$round < 20} {incr round} {
+  set path_end [worst_setup_path]
+  if {$path_end eq "" || [$path_end slack] * 1e12 >= $eco_setup_margin} {
+    break
+  }
+  set changed 0
+  foreach pin [[$path_end path] pins] {
+    set cell [$pin instance]
+    if {$cell eq "" || $cell eq "NULL" || [$cell liberty_cell] eq "NULL"} {
+      continue
+    }
+    set master [get_name [$cell liberty_cell]]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> function flavour]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL)} $function]} {
+      continue
+    }
+    set faster [get_lib_cells -quiet */${function}_ASAP7_75t_SL]
+    if {[llength $faster] == 0} {
+      continue
+    }
+    replace_cell $cell [lindex $faster 0]
+    lappend swapped "[get_full_name $cell] $master ${function}_ASAP7_75t_SL"
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set worst [worst_setup_path]
 write_db $stem.odb
 
 set drc_file [open $stem.drc.rpt]
@@ -23,4 +68,9 @@ set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
 close $drc_file
 set report [open $report_file a]
 puts $report "router_drc_violations $drc_count"
+puts $report "cells_swapped [llength $swapped]"
+puts $report "setup_after_swaps_ps func_slow [format %.1f [expr {[$worst slack] * 1e12}]]"
+foreach line $swapped {
+  puts $report "swapped $line"
+}
 close $report

@@ -103,7 +103,7 @@ proc move_loads {from to keep} {
 # gives no_merge, the complement of merges.
 set terms {}
 for {set i 0} {$i < $queue_depth} {incr i} {
-  lappend terms [add_cell NOR3x2_SL merge_term_$i [list \
+  lappend terms [add_cell NOR3x1_SL merge_term_$i [list \
     A [pin_net [register "u_queue.oldest\[$i\]"] QN] \
     B [pin_net [register "u_queue.entry_paired\[$i\]"] QN] \
     C [pin_net [register "u_queue.has_buddy\[$i\]"] QN]]]
