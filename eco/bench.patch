@@ -1,8 +1,41 @@
+diff --git a/design.json b/design.json
+index d5bb50e..a90c765 100644
+--- a/design.json
++++ b/design.json
+@@ -65,6 +65,7 @@
+       "+test=resets",
+       "+test=writes",
+       "+test=credits",
++      "+test=two_slot",
+       "+test=regs",
+       "+test=ring",
+       "+test=random +seed=7"
 diff --git a/model/lsc_model_pkg.sv b/model/lsc_model_pkg.sv
-index 35d26a3..f67f7c0 100644
+index 35d26a3..7706c10 100644
 --- a/model/lsc_model_pkg.sv
 +++ b/model/lsc_model_pkg.sv
-@@ -649,6 +649,30 @@ package lsc_model_pkg;
+@@ -394,6 +394,7 @@ package lsc_model_pkg;
+     bit       paired;
+     int       dev;
+     int       waited;
++    bit       merge_waited;   // oldest, buddy ready, short of the second credit
+   endclass
+ 
+   class lsc_cmd;
+@@ -504,6 +505,12 @@ package lsc_model_pkg;
+     longint       ready_low_cycle = -1;
+     int           latency_samples;
+     int           paired_wait_max;
++    int           merge_waits;
++    int           reserved_waits;
++    int           passed_pairs;
++    int           waited_merges;
++    int           top_credit_merges;
++    int           full_counter_cycles;
+ 
+     function new();
+       gf_init();
+@@ -649,6 +656,30 @@ package lsc_model_pkg;
        return e.line.half ? 2'b10 : 2'b01;
      endfunction
  
@@ -33,7 +66,7 @@ index 35d26a3..f67f7c0 100644
      // PICK PREDICTION
  
      function void predict_pick();
-@@ -656,7 +680,7 @@ package lsc_model_pkg;
+@@ -656,7 +687,7 @@ package lsc_model_pkg;
        bit ready [$];
        int oldest;
        int chosen;
@@ -42,7 +75,7 @@ index 35d26a3..f67f7c0 100644
        bit [1:0] reserved;
        predicted.delete();
        predicted_valid = 0;
-@@ -670,19 +694,21 @@ package lsc_model_pkg;
+@@ -670,38 +701,56 @@ package lsc_model_pkg;
          end
          ready.push_back(r);
        end
@@ -67,7 +100,30 @@ index 35d26a3..f67f7c0 100644
          end
        end
        if (chosen != oldest && queue[oldest].paired) begin
-@@ -692,16 +718,10 @@ package lsc_model_pkg;
+         queue[oldest].waited++;
+         if (queue[oldest].waited > paired_wait_max) paired_wait_max = queue[oldest].waited;
+       end
++
++      // waits that a single credit a subchannel would not cause
++      if (chosen != oldest && merge_buddy(oldest, ready) >= 0 && credits[0] > 0 && credits[1] > 0) begin
++        bit held;
++        held = 0;
++        merge_waits++;
++        queue[oldest].merge_waited = 1;
++        for (int i = oldest + 1; i < n; i++) begin
++          if (ready[i] && !queue[i].paired && credits[queue[i].line.half] > 0) held = 1;
++        end
++        reserved_waits += held;
++      end
++
++      // A younger pair short of its second credit reserves nothing.
++      for (int i = oldest + 1; i < chosen; i++) begin
++        if (ready[i] && merge_buddy(i, ready) >= 0 && !need_met(i, ready)) begin
++          passed_pairs++;
++          break;
++        end
++      end
++
        if (chosen < 0) return;
        predicted_valid = 1;
        predicted.push_back(queue[chosen]);
@@ -85,10 +141,11 @@ index 35d26a3..f67f7c0 100644
 +      if (buddy >= 0) begin
 +        predicted.push_back(queue[buddy]);
 +        predicted_merge = 1;
++        if (queue[chosen].merge_waited) waited_merges++;
        end
      endfunction
  
-@@ -796,8 +816,10 @@ package lsc_model_pkg;
+@@ -796,9 +845,12 @@ package lsc_model_pkg;
  
        // credits of the pick cycle
        for (int s = 0; s < 2; s++) begin
@@ -99,9 +156,11 @@ index 35d26a3..f67f7c0 100644
 +                         credits_before[s], s));
 +        if (used[s]) credits[s] -= credit_cost(form);
        end
++      if (form == FORM_MERGED && (credits_before[0] >= 62 || credits_before[1] >= 62)) top_credit_merges++;
        picks++;
  
-@@ -1384,8 +1406,9 @@ package lsc_model_pkg;
+       // copy commands
+@@ -1384,8 +1436,9 @@ package lsc_model_pkg;
        credits_before[1] = credits[1];
        if (exact) predict_pick();
        if (trace && predicted_valid)
@@ -113,8 +172,16 @@ index 35d26a3..f67f7c0 100644
  
        // data paths
        observe_read_data(p);
+@@ -1399,6 +1452,7 @@ package lsc_model_pkg;
+         if (p.credit[s]) credits[s]++;
+         if (credits[s] > 63) fail($sformatf("credit counter of subchannel %0d beyond 63", s));
+       end
++      if (credits[0] == 63 || credits[1] == 63) full_counter_cycles++;
+ 
+       if (!p.cpl_ready) ready_low_cycle = cycle;
+ 
 diff --git a/tb/README.rst b/tb/README.rst
-index b3be6e8..65a86ec 100644
+index b3be6e8..3c338b5 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,7 +1,7 @@
@@ -126,6 +193,15 @@ index b3be6e8..65a86ec 100644
  
  The bench consists of three files, compiled in this order:
  
+@@ -9,7 +9,7 @@ The bench consists of three files, compiled in this order:
+ - ``tb/lsc_tb_pkg.sv``: the random number generator, the command scheduler and the DRAM model of both subchannels.
+ - ``tb/tb_unakite_lsc.sv``: clocks, resets, the home agent, the AXI4-Lite master, the ring driver and checker, and the runs.
+ 
+-Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 5 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
++Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All thirteen runs take about 8 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
+ 
+ Stimulus
+ --------
 @@ -17,7 +17,7 @@ Stimulus
  ``clk`` has the period given by ``+period_ns``. ``axi_clk`` toggles on every rising edge of ``clk``, so it runs at twice the period with aligned rising edges. Inputs are driven and outputs sampled on the falling edge of ``clk``. The AXI4-Lite master acts on the falling edge before each rising edge of ``axi_clk``, presents address and data without waiting for a ready, and takes responses with random back-pressure in the ``regs`` run.
  
@@ -135,7 +211,17 @@ index b3be6e8..65a86ec 100644
  - The DRAM model keeps the raw DFI beats of every burst by subchannel and address. A line that was never written is filled with known contents, encoded for the mode that the run gives its rank. A failed device is modelled by corrupting its nibbles on reads, for every address or for one address and a chosen set of beats. Single-symbol errors can also be added to random reads.
  
  Runs
-@@ -76,7 +76,7 @@ In every run the bench checks the following.
+@@ -56,6 +56,9 @@ Runs
+    * - ``+test=credits``
+      - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds so that one round picks the pair in the cycle right after the buddy entered. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
+      - cycle-exact up to the two copies at the end
++   * - ``+test=two_slot``
++     - a scheduler of 63 slots on each subchannel. Merged pairs on a paired rank while one subchannel gets a credit every fourth cycle, so that the other counter stays near 63. Then, with every credit held, eight rounds in which an oldest merged pair ahead of independent reads to both subchannels is given single credits on one or both subchannels, with gaps or in alternate cycles. The pair and the reads must wait, and the pair must go in the first cycle that it can use its second credit on each subchannel. A read then passes a younger pair that is short of credits behind an oldest read that waits. Then credits in alternate cycles under merged and independent traffic. Last, a copy of rank 6 in which the copy writes of the first four column pairs wait with single credits, and each must reach the port two cycles after its second credit. The run fails if fewer than 20 merged picks had 62 or 63 credits, if a round's pair did not wait, or if fewer than 10 merged picks waited for credits in alternate cycles or fewer than four copy writes for their second credit
++     - cycle-exact up to the copy at the end
+    * - ``+test=regs``
+      - reset values, read and write, W1C, SLVERR cases, unmapped addresses, writes to read-only registers, a read and a write in the same cycle, the map and counter windows, a paired rank whose every line brings four new error keys at once (the mapped device and three devices in separate codewords) with exact counters, sixteen devices failing at once until events are lost, ``LOST_COUNT``, ``IRQ_STATUS[4]``, ``IRQ_ENABLE`` and ``irq``
+      - cycle-exact
+@@ -76,7 +79,7 @@ In every run the bench checks the following.
  - Command ids against the slots of outstanding requests, 62 and 63 for the copy only.
  - ``wd_req_valid`` and ``wd_req_tag`` in every cycle: the line due in D is pulled in D - 5, a merged pair's second line in D - 4, and the later of two lines due in one cycle one cycle later.
  - ``dfiN_wrdata_en`` in every cycle, and every write beat symbol by symbol in its data cycle.
@@ -145,10 +231,28 @@ index b3be6e8..65a86ec 100644
  - The read latency bound of 9 cycles for every line that is the oldest outstanding request at its first DFI cycle with ``cpl_ready`` high.
  - The ring in every cycle: ``ring_out_valid`` equal to ``ring_in_valid`` two cycles before, and the data with it.
 diff --git a/tb/lsc_tb_pkg.sv b/tb/lsc_tb_pkg.sv
-index d0805bd..ff6aaaf 100644
+index d0805bd..469be11 100644
 --- a/tb/lsc_tb_pkg.sv
 +++ b/tb/lsc_tb_pkg.sv
-@@ -265,8 +265,9 @@ package lsc_tb_pkg;
+@@ -110,6 +110,8 @@ package lsc_tb_pkg;
+     int            rd_lat = 9;
+     int            wr_lead = 8;
+     int            credit_policy;      // 0 at once, 1 alternate cycles, 2 random, 3 held
++    int            allowance [0:1];    // credits let through while held
++    longint        credit_cycle [0:1]; // last credit pulse
+     int            credit_delay = 16;  // from own reset release to the first credit
+     int            stall_percent;
+     longint        hold_writes_until = -1;
+@@ -157,6 +159,8 @@ package lsc_tb_pkg;
+       for (int s = 0; s < 2; s++) begin
+         count[s] = 0;
+         owed[s] = 0;
++        allowance[s] = 0;
++        credit_cycle[s] = -1;
+         next_free[s] = 0;
+       end
+       in_reset = 1;
+@@ -265,8 +269,9 @@ package lsc_tb_pkg;
        end
        for (int s = 0; s < 2; s++) begin
          if (c.subs[s]) begin
@@ -160,7 +264,7 @@ index d0805bd..ff6aaaf 100644
          end
        end
        q.push_back(c);
-@@ -297,6 +298,11 @@ package lsc_tb_pkg;
+@@ -297,6 +302,11 @@ package lsc_tb_pkg;
        end
      endfunction
  
@@ -172,7 +276,7 @@ index d0805bd..ff6aaaf 100644
      function bit blocked_by_older(int index);
        for (int i = 0; i < index; i++) begin
          if ((q[i].subs & q[index].subs) != 0 && q[i].rank == q[index].rank && q[i].bank == q[index].bank &&
-@@ -328,8 +334,8 @@ package lsc_tb_pkg;
+@@ -328,8 +338,8 @@ package lsc_tb_pkg;
              p.rd_id[s] = 6'(c.id);
            end
            next_free[s] = start + 2;
@@ -183,3 +287,217 @@ index d0805bd..ff6aaaf 100644
            for (int k = 0; k < cycles; k++) begin
              lsc_beat_ref b;
              b = new();
+@@ -382,12 +392,14 @@ package lsc_tb_pkg;
+         case (credit_policy)
+           1: allowed = (cycle % 2) == s;
+           2: allowed = drawn;
+-          3: allowed = 0;
++          3: allowed = allowance[s] > 0;
+           default: allowed = 1;
+         endcase
+         if (cycle >= credit_start && owed[s] > 0 && allowed) begin
+           p.credit[s] = 1;
+           owed[s]--;
++          credit_cycle[s] = cycle;
++          if (credit_policy == 3) allowance[s]--;
+         end
+       end
+ 
+diff --git a/tb/tb_unakite_lsc.sv b/tb/tb_unakite_lsc.sv
+index e34e6da..a679567 100644
+--- a/tb/tb_unakite_lsc.sv
++++ b/tb/tb_unakite_lsc.sv
+@@ -1522,6 +1522,185 @@ module tb_unakite_lsc;
+     end
+   endtask
+ 
++  // Lets credits through while the scheduler holds them, and returns once they have gone.
++  task automatic release_credits(int first, int second);
++    longint deadline;
++    sched.allowance[0] += first;
++    sched.allowance[1] += second;
++    deadline = cyc + 100;
++    while ((sched.allowance[0] > 0 || sched.allowance[1] > 0) && cyc < deadline) @(posedge clk);
++    if (cyc >= deadline) fail("credits to release were not owed by the scheduler");
++  endtask
++
++  // One merged pair, oldest in the queue, and independent reads behind it on
++  // both subchannels. Every credit is held at the start. The steps release
++  // credits until the pair has two on each subchannel, with a gap of cycles
++  // between them (0 for back to back).
++  task automatic pair_behind_credits(int round, int steps [$], int gap);
++    int waits;
++    int merges;
++    int bank;
++    bit write;
++    bit first;
++    waits = model.merge_waits;
++    merges = model.waited_merges;
++    bank = round % 8;
++    write = round % 2;
++    first = (round / 2) % 2;
++    send_request(write, 0, bank, 5, round, first);
++    send_request(write, 0, bank, 5, round, !first);
++    for (int i = 0; i < 4; i++) send_request(0, 4, bank, 6, 4 * round + i, i % 2);
++    wait_cycles(6);
++    for (int i = 0; i < steps.size(); i += 2) begin
++      release_credits(steps[i], steps[i + 1]);
++      wait_cycles(gap);
++    end
++
++    // the reads take the rest
++    release_credits(2, 2);
++    wait_idle();
++    if (model.credits[0] != 0 || model.credits[1] != 0)
++      fail($sformatf("round %0d left %0d and %0d credits", round, model.credits[0], model.credits[1]));
++    if (model.waited_merges != merges + 1)
++      fail($sformatf("round %0d: the pair did not wait for its second credit", round));
++    $display("note: round %0d, the pair waited %0d cycles with a credit on each subchannel", round, model.merge_waits - waits);
++  endtask
++
++  task automatic run_two_slot();
++    int waits;
++    int merges;
++    int flips;
++    int copy_waits;
++    int steps [$];
++    longint deadline;
++    max_cycles = 12000;
++    sched.depth[0] = 63;
++    sched.depth[1] = 63;
++    sched.credit_policy = 3;
++    sched.allowance[1] = 1000000;
++    void'(sched.add_fault(1, 0, 6, 16'hFFFF));
++    power_up();
++    set_threshold(32'hFFFF_FFFF);
++    preset_paired(0, 16);
++
++    // Merged pairs with one counter near 63. The other subchannel gets a
++    // credit every fourth cycle, so that buddies meet in the queue.
++    gen_ranks = 8'b0000_0001;
++    gen_style = 1;
++    gen_write_percent = 30;
++    gen_on = 1;
++    for (int s = 0; s < 2; s++) begin
++      sched.allowance[1 - s] = 1000000;
++      sched.allowance[s] = 0;
++      for (int i = 0; i < 60; i++) begin
++        wait_cycles(4);
++        sched.allowance[s]++;
++      end
++    end
++    sched.allowance[0] = 0;
++    sched.allowance[1] = 0;
++    sched.credit_policy = 0;
++    drain();
++    $display("note: %0d merged picks with 62 or 63 credits, %0d cycles with a counter at 63", model.top_credit_merges,
++             model.full_counter_cycles);
++    if (model.top_credit_merges < 20) fail($sformatf("only %0d merged picks with 62 or 63 credits", model.top_credit_merges));
++    gen_ranks = 8'b0001_0001;
++
++    // single credits released step by step to an oldest merged pair
++    use_up_credits(4, 30);
++    for (int round = 0; round < 8; round++) begin
++      case (round % 4)
++        0: steps = '{1, 0, 0, 1, 1, 0, 0, 1};
++        1: steps = '{0, 1, 1, 0, 0, 1, 1, 0};
++        2: steps = '{1, 1, 1, 1};
++        default: steps = '{1, 0, 1, 0, 0, 1, 0, 1};
++      endcase
++      pair_behind_credits(round, steps, (round < 4) ? 6 : 0);
++    end
++    if (model.reserved_waits < 8) fail($sformatf("younger reads held by a waiting pair in only %0d cycles", model.reserved_waits));
++
++    // Only the oldest ready entry reserves. A read to subchannel 1 passes
++    // an older pair that is short of credits, behind the oldest read, which
++    // waits for subchannel 0.
++    send_request(0, 4, 9, 7, 0, 0);
++    send_request(0, 0, 9, 7, 1, 0);
++    send_request(0, 0, 9, 7, 1, 1);
++    send_request(0, 4, 9, 7, 2, 1);
++    wait_cycles(6);
++    release_credits(0, 1);
++    wait_cycles(6);
++    release_credits(1, 0);
++    wait_cycles(6);
++    release_credits(2, 2);
++    wait_idle();
++    if (model.passed_pairs == 0) fail("no pick passed a younger pair that waits for credits");
++
++    // credits in alternate cycles under merged and independent traffic
++    waits = model.merge_waits;
++    merges = model.waited_merges;
++    sched.credit_policy = 1;
++    gen_on = 1;
++    wait_cycles(600);
++    sched.credit_policy = 0;
++    drain();
++    $display("note: %0d merged picks waited for a second credit in alternate cycles", model.waited_merges - merges);
++    if (model.waited_merges - merges < 10 || model.merge_waits == waits)
++      fail($sformatf("only %0d merged picks waited for credits returned in alternate cycles", model.waited_merges - merges));
++
++    // The copy write of each of the first column pairs waits with a single
++    // credit on one or both subchannels, and must be sent two cycles after
++    // its second credit.
++    use_up_credits(4, 31);
++    model.exact = 0;
++    write_ok(REG_COPY_ROWS, 1);
++    write_ok(REG_COPY_COLUMNS, 1);
++    write_ok(REG_SWITCH, {1'b1, 20'd0, 3'd6, 3'd0, 5'd3});
++    copy_waits = 0;
++    for (int pair = 0; pair < 4; pair++) begin
++      release_credits(1, 1);
++      deadline = cyc + 400;
++      while (!(model.copy_rank == 6 && model.copy_read_seen[0] && model.copy_read_seen[1] && model.copy_line[0].done &&
++               model.copy_line[1].done) && cyc < deadline) @(posedge clk);
++      if (cyc >= deadline) begin
++        fail($sformatf("copy reads of column pair %0d not decoded", pair));
++        break;
++      end
++      wait_cycles(16);
++      flips = model.flips;
++      case (pair)
++        0: steps = '{1, 1, 1, 0, 0, 1};
++        1: steps = '{1, 0, 0, 1, 0, 1, 1, 0};
++        2: steps = '{1, 1, 1, 1};
++        default: steps = '{0, 1, 1, 0, 0, 1, 1, 0};
++      endcase
++      for (int i = 0; i < steps.size() - 2; i += 2) begin
++        release_credits(steps[i], steps[i + 1]);
++        wait_cycles((pair == 3) ? 0 : 12);
++      end
++      if (model.flips != flips) begin
++        fail($sformatf("copy write of column pair %0d sent before its second credit on each subchannel", pair));
++        continue;
++      end
++      copy_waits++;
++      release_credits(steps[steps.size() - 2], steps[steps.size() - 1]);
++      wait_cycles(3);
++      if (model.flips != flips + 1 || model.copy_last_cycle != cyc - 1)
++        fail($sformatf("copy write of column pair %0d not at the port two cycles after its second credit", pair));
++    end
++    if (copy_waits < 4) fail($sformatf("only %0d copy writes waited for their second credit", copy_waits));
++
++    // the rest of the copy with credits in alternate cycles
++    sched.credit_policy = 1;
++    deadline = cyc + 4000;
++    while (model.switches_done == 0 && cyc < deadline) @(posedge clk);
++    if (model.switches_done == 0) fail("copy of rank 6 did not finish");
++    sched.credit_policy = 0;
++    drain();
++    read_expect(REG_IRQ_STATUS, 32'h2, 32'h0000_0002, "after the copy");
++    $display("note: %0d cycles of merge waits with a credit on each subchannel, %0d with younger reads held, %0d copy writes held",
++             model.merge_waits, model.reserved_waits, copy_waits);
++  endtask
++
+   task automatic run_regs();
+     bit [31:0] data;
+     bit [1:0] resp;
+@@ -1790,6 +1969,7 @@ module tb_unakite_lsc;
+       "resets":      run_resets();
+       "writes":      run_writes();
+       "credits":     run_credits();
++      "two_slot":    run_two_slot();
+       "regs":        run_regs();
+       "ring":        run_ring();
+       "random":      run_random();
