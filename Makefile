@@ -23,7 +23,8 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         cts route final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
-        xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence
+        xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
+        eco-own-checks eco-signoff
 
 all: global_route
 
@@ -335,6 +336,7 @@ $(ECO_PNR)/eco_3_final.odb: $(STAMPS)/eco_3_final.sha
 	@grep "worst_slack" $(ECO_PNR)/eco_3_final_timing.rpt
 
 $(ECO_PNR)/eco_3_final.v $(ECO_PNR)/eco_3_final.def: $(ECO_PNR)/eco_3_final.odb ;
+$(ECO_PNR)/reports/9_final_clock_arrivals.txt: $(ECO_PNR)/eco_3_final.odb ;
 
 $(ECO_PNR)/eco_3_final.gds: $(ECO_PNR)/eco_3_final.odb flow/gds.py
 	GDS_DIR=$(ECO_PNR)/gds IN_DEF=$(ECO_PNR)/eco_3_final.def OUT_GDS=$@ klayout -zz -r flow/gds.py \
@@ -361,6 +363,23 @@ $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/sett
 
 eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
 	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
+
+# ECO SIGN-OFF
+# The revision's own sign-off configuration, with the locked limits and the
+# routed base frozen, and the own checks on its layout. The scan chains are
+# the base's, which the change leaves alone.
+ECO_CONFIG = signoff/unakite_lsc_eco.toml
+ECO_SIGNOFF_FAILED = $(ECO)/signoff_failed.txt
+
+eco-own-checks:
+	$(MAKE) -k own-checks FINAL_NETLIST=$(ECO_PNR)/eco_3_final.v FINAL_DEF=$(ECO_PNR)/eco_3_final.def \
+	  CLOCK_ARRIVALS=$(ECO_PNR)/reports/9_final_clock_arrivals.txt CHECKS=$(ECO)/checks
+
+eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
+	@rm -f $(ECO_SIGNOFF_FAILED)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco-own-checks || echo own-checks >> $(ECO_SIGNOFF_FAILED)
+	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
 
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb

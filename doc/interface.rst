@@ -274,7 +274,7 @@ Revision for the two-slot scheduler
 
 The scheduler's next revision holds a merged pair in two of its queue slots on each subchannel. The block has a revision for it, which the engineering change in ``eco/`` makes from the frozen design. Both revisions are delivered, and only the credit rules below differ.
 
-- A paired entry whose buddy is ready for a merge (the merge rule above) needs two credits on each subchannel. With fewer it is not picked, neither as a merged pair nor as a lone line, and it reserves both subchannels as the oldest ready entry does.
+- A paired entry whose buddy is ready for a merge (the merge rule above) needs two credits on each subchannel. With fewer it is not picked, neither as a merged pair nor as a lone line. When it is the oldest ready entry, it reserves both subchannels, as any oldest ready entry does, and a younger entry reserves nothing.
 - A merged pair consumes two credits on each subchannel in its pick cycle.
 - The scheduler returns both credits of a merged pair on each subchannel, one pulse a cycle, once the pair has issued.
 

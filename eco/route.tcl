@@ -10,6 +10,17 @@ set stem [file rootname $::env(OUT_DB)]
 # Setup slack that the flavour swaps aim for on the extracted wires
 set eco_setup_margin 15
 
+# The clock tree stays as the base built it.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc worst_setup_path {} {
   return [lindex [find_timing_paths -path_delay max -scenes func_slow -sort_by_slack -group_path_count 1] 0]
 }
@@ -45,7 +56,7 @@ for {set round 0} {$round < 20} {incr round} {
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> function flavour]} {
       continue
     }
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL)} $function]} {
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL)} $function] || [drives_clock [sta::sta_to_db_inst $cell]]} {
       continue
     }
     set faster [get_lib_cells -quiet */${function}_ASAP7_75t_SL]

@@ -1,6 +1,7 @@
 # REGISTERS
 # The registers that the change reads or writes, by their RTL names. The
-# spare flops beside the queue become the two new credit registers.
+# spare flops beside the queue become the two new credit registers and keep
+# their names, so that the base layout loses no cell.
 set registers [dict create]
 # The database escapes the brackets of bit indices.
 foreach inst [$block getInsts] {
@@ -147,9 +148,6 @@ foreach n {0 1} {
     error "spare_flop_$spare_index not found"
   }
   incr spare_index
-  if {![$spare rename "u_queue.credit_two\\\[$n\\\]\$_SDFF_PP0_"]} {
-    error "spare flop not renamed"
-  }
   set two_flop($n) $spare
   set two_n($n) [odb::dbNet_create $block eco_credit_two_${n}_n]
   [$spare findITerm QN] connect $two_n($n)
