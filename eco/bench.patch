@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index d5bb50e..a90c765 100644
+index 6b6ff09..09434d1 100644
 --- a/design.json
 +++ b/design.json
-@@ -65,6 +65,7 @@
+@@ -66,6 +66,7 @@
        "+test=resets",
        "+test=writes",
        "+test=credits",
@@ -181,7 +181,7 @@ index 35d26a3..7706c10 100644
        if (!p.cpl_ready) ready_low_cycle = cycle;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index b3be6e8..3c338b5 100644
+index 8f64eea..9bfa66f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,7 +1,7 @@
@@ -197,8 +197,8 @@ index b3be6e8..3c338b5 100644
  - ``tb/lsc_tb_pkg.sv``: the random number generator, the command scheduler and the DRAM model of both subchannels.
  - ``tb/tb_unakite_lsc.sv``: clocks, resets, the home agent, the AXI4-Lite master, the ring driver and checker, and the runs.
  
--Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 5 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
-+Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All thirteen runs take about 8 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
+-Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All thirteen runs take about 5 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
++Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All fourteen runs take about 8 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
  
  Stimulus
  --------
@@ -211,7 +211,7 @@ index b3be6e8..3c338b5 100644
  - The DRAM model keeps the raw DFI beats of every burst by subchannel and address. A line that was never written is filled with known contents, encoded for the mode that the run gives its rank. A failed device is modelled by corrupting its nibbles on reads, for every address or for one address and a chosen set of beats. Single-symbol errors can also be added to random reads.
  
  Runs
-@@ -56,6 +56,9 @@ Runs
+@@ -59,6 +59,9 @@ Runs
     * - ``+test=credits``
       - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds so that one round picks the pair in the cycle right after the buddy entered. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
       - cycle-exact up to the two copies at the end
@@ -221,7 +221,7 @@ index b3be6e8..3c338b5 100644
     * - ``+test=regs``
       - reset values, read and write, W1C, SLVERR cases, unmapped addresses, writes to read-only registers, a read and a write in the same cycle, the map and counter windows, a paired rank whose every line brings four new error keys at once (the mapped device and three devices in separate codewords) with exact counters, sixteen devices failing at once until events are lost, ``LOST_COUNT``, ``IRQ_STATUS[4]``, ``IRQ_ENABLE`` and ``irq``
       - cycle-exact
-@@ -76,7 +79,7 @@ In every run the bench checks the following.
+@@ -79,7 +82,7 @@ In every run the bench checks the following.
  - Command ids against the slots of outstanding requests, 62 and 63 for the copy only.
  - ``wd_req_valid`` and ``wd_req_tag`` in every cycle: the line due in D is pulled in D - 5, a merged pair's second line in D - 4, and the later of two lines due in one cycle one cycle later.
  - ``dfiN_wrdata_en`` in every cycle, and every write beat symbol by symbol in its data cycle.
@@ -231,19 +231,19 @@ index b3be6e8..3c338b5 100644
  - The read latency bound of 9 cycles for every line that is the oldest outstanding request at its first DFI cycle with ``cpl_ready`` high.
  - The ring in every cycle: ``ring_out_valid`` equal to ``ring_in_valid`` two cycles before, and the data with it.
 diff --git a/tb/lsc_tb_pkg.sv b/tb/lsc_tb_pkg.sv
-index d0805bd..469be11 100644
+index 8ea0d14..432342a 100644
 --- a/tb/lsc_tb_pkg.sv
 +++ b/tb/lsc_tb_pkg.sv
-@@ -110,6 +110,8 @@ package lsc_tb_pkg;
-     int            rd_lat = 9;
+@@ -111,6 +111,8 @@ package lsc_tb_pkg;
      int            wr_lead = 8;
-     int            credit_policy;      // 0 at once, 1 alternate cycles, 2 random, 3 held
+     int            credit_policy;      // 0 at once, 1 alternate cycles, 2 random, 3 held, 4 given by the run
+     bit            give [0:1];         // credit wanted this cycle under policy 4
 +    int            allowance [0:1];    // credits let through while held
 +    longint        credit_cycle [0:1]; // last credit pulse
      int            credit_delay = 16;  // from own reset release to the first credit
      int            stall_percent;
      longint        hold_writes_until = -1;
-@@ -157,6 +159,8 @@ package lsc_tb_pkg;
+@@ -158,6 +160,8 @@ package lsc_tb_pkg;
        for (int s = 0; s < 2; s++) begin
          count[s] = 0;
          owed[s] = 0;
@@ -252,7 +252,7 @@ index d0805bd..469be11 100644
          next_free[s] = 0;
        end
        in_reset = 1;
-@@ -265,8 +269,9 @@ package lsc_tb_pkg;
+@@ -266,8 +270,9 @@ package lsc_tb_pkg;
        end
        for (int s = 0; s < 2; s++) begin
          if (c.subs[s]) begin
@@ -264,7 +264,7 @@ index d0805bd..469be11 100644
          end
        end
        q.push_back(c);
-@@ -297,6 +302,11 @@ package lsc_tb_pkg;
+@@ -298,6 +303,11 @@ package lsc_tb_pkg;
        end
      endfunction
  
@@ -276,7 +276,7 @@ index d0805bd..469be11 100644
      function bit blocked_by_older(int index);
        for (int i = 0; i < index; i++) begin
          if ((q[i].subs & q[index].subs) != 0 && q[i].rank == q[index].rank && q[i].bank == q[index].bank &&
-@@ -328,8 +338,8 @@ package lsc_tb_pkg;
+@@ -329,8 +339,8 @@ package lsc_tb_pkg;
              p.rd_id[s] = 6'(c.id);
            end
            next_free[s] = start + 2;
@@ -287,12 +287,13 @@ index d0805bd..469be11 100644
            for (int k = 0; k < cycles; k++) begin
              lsc_beat_ref b;
              b = new();
-@@ -382,12 +392,14 @@ package lsc_tb_pkg;
+@@ -383,13 +393,15 @@ package lsc_tb_pkg;
          case (credit_policy)
            1: allowed = (cycle % 2) == s;
            2: allowed = drawn;
 -          3: allowed = 0;
 +          3: allowed = allowance[s] > 0;
+           4: allowed = give[s];
            default: allowed = 1;
          endcase
          if (cycle >= credit_start && owed[s] > 0 && allowed) begin
@@ -304,10 +305,10 @@ index d0805bd..469be11 100644
        end
  
 diff --git a/tb/tb_unakite_lsc.sv b/tb/tb_unakite_lsc.sv
-index e34e6da..a679567 100644
+index 3e18302..d84abe2 100644
 --- a/tb/tb_unakite_lsc.sv
 +++ b/tb/tb_unakite_lsc.sv
-@@ -1522,6 +1522,185 @@ module tb_unakite_lsc;
+@@ -1698,6 +1698,185 @@ module tb_unakite_lsc;
      end
    endtask
  
@@ -493,7 +494,7 @@ index e34e6da..a679567 100644
    task automatic run_regs();
      bit [31:0] data;
      bit [1:0] resp;
-@@ -1790,6 +1969,7 @@ module tb_unakite_lsc;
+@@ -1967,6 +2146,7 @@ module tb_unakite_lsc;
        "resets":      run_resets();
        "writes":      run_writes();
        "credits":     run_credits();
