@@ -350,7 +350,7 @@ AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] crossing recorded as a pending switch, [1] copy done, [2] second failed device, [3] poisoned copy line, [4] error event lost
+     - [0] switch recorded as pending, by a crossing or a ``SWITCH`` write, [1] copy done, [2] second failed device, [3] poisoned copy line, [4] error event lost
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
