@@ -15,8 +15,9 @@ STAMPS = $(BUILD_DIR)/stamps
 SYNTH = $(BUILD_DIR)/synth
 PNR = $(BUILD_DIR)/pnr
 
-# Sign-off groups that CI runs on every landing
+# Sign-off groups that CI runs on every landing, and on the ECO revision
 CI_GROUPS ?= lock,design,bench,coverage,mutants
+ECO_CI_GROUPS ?= design,bench
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_stitch detail_place global_route \
@@ -457,11 +458,13 @@ ci: check-tools
 	# The sign-off groups run beside the flow, so that CI stays near 20 minutes.
 	( signoff run $(CONFIG) --only $(CI_GROUPS) > $(BUILD_DIR)/ci_signoff.log 2>&1 \
 	    || echo "signoff $(CI_GROUPS)" >> $(CI_FAILED) ) & \
+	( { $(MAKE) eco-sources && signoff run $(ECO_CONFIG) --only $(ECO_CI_GROUPS) --out $(ECO)/ci_signoff; } \
+	    > $(BUILD_DIR)/ci_eco_signoff.log 2>&1 || echo "ECO signoff $(ECO_CI_GROUPS)" >> $(CI_FAILED) ) & \
 	$(MAKE) scan_stitch || echo flow >> $(CI_FAILED); \
 	$(MAKE) --output-sync=target -j 4 -k check-stage-reports equivalence early check-floorplan check-selftest \
 	  || echo "checks after the scan stitch" >> $(CI_FAILED); \
 	wait; \
-	cat $(BUILD_DIR)/ci_signoff.log
+	cat $(BUILD_DIR)/ci_signoff.log $(BUILD_DIR)/ci_eco_signoff.log
 	@if [ -s $(CI_FAILED) ]; then echo "CI failed:" $$(cat $(CI_FAILED)); exit 1; fi
 	@echo "CI passed"
 

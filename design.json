@@ -67,7 +67,6 @@
       "+test=writes",
       "+test=credits",
       "+test=regs",
-      "+test=ring",
       "+test=random +seed=7"
     ]
   },

@@ -103,7 +103,7 @@ Each serious finding has a bench run or a flow stage that covers it. None of the
      - Ring flops reset by ``rst_n`` would drop mesh traffic during a reset of the block alone.
      - minor
      - The ring stages have no reset.
-     - runs ``resets`` and ``ring``
+     - runs ``resets`` and ``flips``, and the ring check of every run
    * - SR-1
      - A request to a line of the column pair in copy, queued before the copy reached it, is older than the copy read of that line. The copy read waits on it and it waits on the copy.
      - serious

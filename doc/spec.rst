@@ -426,7 +426,7 @@ The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL
      - switch started by ``SWITCH`` with the completion buffer and the queue full of requests to the column pair in copy, copy finishes, all completions checked
      - none
    * - ``+test=flips``
-     - requests held before insertion across two or more row flips of a short copy, to a converted row and to a row not yet reached, and one accepted in the cycle before the last flip of a bank
+     - the ring alone at several valid rates, then requests held before insertion across two or more row flips of a short copy, to a converted row and to a row not yet reached, and one accepted in the cycle before the last flip of a bank
      - none
    * - ``+test=resets``
      - core reset alone in mid-traffic with an access in the first cycle after it, AXI reset alone in mid-traffic with an access in the first ``axi_clk`` cycle after it, scheduler reset released before and after the block within the integration rule, ring crossing through both resets
@@ -439,9 +439,6 @@ The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL
      - latency of the paired entry bounded by an assertion
    * - ``+test=regs``
      - reset values, read and write, W1C, the SLVERR cases, map and counter windows, event buffer overflow with ``LOST_COUNT`` and ``IRQ_STATUS[4]``, ``irq`` and ``IRQ_ENABLE``, read and write to one register in one cycle
-     - none
-   * - ``+test=ring``
-     - the ring alone with random valid and data, with and without block traffic
      - none
    * - ``+test=random +seed=7``
      - random mix of the above that the model predicts, paired reads with three failed devices besides f, full comparison with the model

@@ -102,3 +102,5 @@ What stays open
 - Only the map write of the last flip of a bank is placed on a header in the look-up stage. The row-pointer writes, the switch's 32 map updates and window writes reach it only by chance.
 - Only one seed and one rank and device were run, and coverage and mutants were not run again.
 - ``IRQ_STATUS[0]`` is set after the ``SWITCH`` write, while the interface names the bit for a crossing. The run leaves the bit out, and the question stays open for the interface notes.
+
+The sign-off allows twelve bench runs at most, so run ``ring`` was folded into ``flips``: the ring alone at valid rates of 100% and 10% now opens ``flips``, and the ring check of every run covers the ring with block traffic. All twelve runs pass in the simulator after the fold.

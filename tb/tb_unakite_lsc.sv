@@ -1412,6 +1412,14 @@ module tb_unakite_lsc;
     model.exact = 0;
     sched.credit_policy = 4;
     power_up();
+
+    // ring alone at several valid rates
+    ring_percent = 100;
+    wait_cycles(200);
+    ring_percent = 10;
+    wait_cycles(200);
+    ring_percent = 50;
+
     set_threshold(32'hFFFF_FFFF);
     write_ok(REG_COPY_ROWS, 4);
     write_ok(REG_COPY_COLUMNS, 1);
@@ -1863,22 +1871,6 @@ module tb_unakite_lsc;
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
   endtask
 
-  task automatic run_ring();
-    max_cycles = 6000;
-    power_up();
-    ring_percent = 50;
-    wait_cycles(300);
-    ring_percent = 100;
-    wait_cycles(200);
-    ring_percent = 10;
-    wait_cycles(200);
-    ring_percent = 50;
-    gen_style = 0;
-    gen_on = 1;
-    wait_cycles(800);
-    drain();
-  endtask
-
   task automatic run_random();
     bit hit;
     max_cycles = 20000;
@@ -1968,7 +1960,6 @@ module tb_unakite_lsc;
       "writes":      run_writes();
       "credits":     run_credits();
       "regs":        run_regs();
-      "ring":        run_ring();
       "random":      run_random();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
