@@ -97,8 +97,8 @@ Each serious finding has a bench run or a flow stage that covers it. None of the
    * - DR-17
      - The ECO changes the merge rule, and the copy write-back is a merged pair too.
      - minor
-     - Copy commands pass through the same pick, so the ECO rule covers them. The buddy bit is registered in the base, so the ECO adds no flops.
-     - runs ``switch`` and ``copy_stress`` on the ECO revision
+     - Copy commands pass through the same pick, so the ECO rule covers them. The buddy bit is registered in the base. The two-credit state takes two spare flops, which stand on the clock tree already.
+     - runs ``switch``, ``copy_stress`` and the copy-write rounds of the two-slot run on the ECO revision
    * - DR-18
      - Ring flops reset by ``rst_n`` would drop mesh traffic during a reset of the block alone.
      - minor

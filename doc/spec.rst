@@ -383,9 +383,20 @@ Eight scan chains of about 2,000 flops each, balanced within one flop, are shift
 ECO
 ---
 
-The next revision of the scheduler holds a merged BL16 pair in two queue slots per subchannel. A merged pair may then be picked only with at least two credits on each subchannel, and it consumes two. With fewer it waits. The rule also covers the merged copy writes, because they pass through the same pick.
+The next revision of the scheduler holds a merged BL16 pair in two queue slots per subchannel. A merged pair may then be picked only with at least two credits on each subchannel, and it consumes two. With fewer it waits. The rule also covers the merged copy writes, because they pass through the same pick. The interface note gives the rules (Revision for the two-slot scheduler).
 
-The base RTL implements the current scheduler only, with no switch for the next one. The ECO is a patch of the RTL and of the testbench, applied to a copy by make. With the buddy bit already registered, the change is a two-credit compare and a decrement by two, a few dozen gates and no flops. A script then edits the routed base database with at most 300 cells added or moved, leaves the clock tree and the pins alone, and routes incrementally. Twenty spare gates and four spare flops, tied off, are placed beside the pick loop after global placement for this and later changes. Both revisions are delivered, and the ECO has its own sign-off configuration with the same locked limits and the base database frozen.
+The base RTL implements the current scheduler only. The ECO revision is made from the frozen sources by two patches in ``eco/``, which make applies to a copy (``make eco-sources``): ``rtl.patch`` for the queue and ``bench.patch`` for the reference model and the bench. In the patched queue a new register a subchannel, ``credit_two``, holds whether two or more credits are left. An oldest entry that merges sees only the subchannels with two credits available, and a merged pick takes two.
+
+The layout of the revision is the routed base changed by a script (``make eco``), with the cells, places and clock tree of the base kept:
+
+- The pick reads the credits through one gate a subchannel. The script finds it by its inputs, the ``credit_nonzero`` and ``credit_return`` registers, and moves its loads to the new availability, available & (no merge | two available).
+- Whether the oldest entry merges is an OR over the 24 entries of oldest, paired and has-buddy, built as a tree of one-stage SLVT gates on the registers' QN outputs. It adds about 120 ps to the pick's path through the credits, whose slack in the base was 158 ps at SS.
+- Each credit counter's next value comes from early values of the counter (count + return - 2 for a merged pick, and next > 1 for either count of used credits), chosen by the late signals in one gate, so that the counter's own path grows by one gate.
+- Two of the four spare flops become ``credit_two``. They keep their names and their leaf of the clock tree.
+- Each new cell takes the place of fill in the nearest stretch that is wide enough, so that no cell of the base moves. Only the nets that the change touches lose their wires and are routed again.
+- On the extracted wires, the cells of the worst setup path take the SLVT flavour, which keeps footprint and wires, until every path meets 15 ps. Clock tree cells are left out.
+
+The revision has its own sign-off configuration, with the same locked limits, the routed base frozen (ports, pins, outline, clock tree and placement, with the four cells that the change removes listed) and a goal of at most 300 cells added or moved. Its netlist is proved equivalent to the patched RTL (``make eco-equivalence``).
 
 RTL freeze
 ----------
