@@ -1,15 +1,23 @@
 diff --git a/design.json b/design.json
-index 6b6ff09..09434d1 100644
+index 78b85cb..d3b3cba 100644
 --- a/design.json
 +++ b/design.json
-@@ -66,6 +66,7 @@
+@@ -58,7 +58,6 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=merged",
+-      "+test=lone_paired",
+       "+test=latency",
+       "+test=switch",
+       "+test=copy_stress",
+@@ -66,6 +65,7 @@
        "+test=resets",
        "+test=writes",
        "+test=credits",
 +      "+test=two_slot",
        "+test=regs",
-       "+test=ring",
        "+test=random +seed=7"
+     ]
 diff --git a/model/lsc_model_pkg.sv b/model/lsc_model_pkg.sv
 index 35d26a3..7706c10 100644
 --- a/model/lsc_model_pkg.sv
@@ -181,7 +189,7 @@ index 35d26a3..7706c10 100644
        if (!p.cpl_ready) ready_low_cycle = cycle;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 8f64eea..9bfa66f 100644
+index c6605ff..3c53c1c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,7 +1,7 @@
@@ -197,8 +205,8 @@ index 8f64eea..9bfa66f 100644
  - ``tb/lsc_tb_pkg.sv``: the random number generator, the command scheduler and the DRAM model of both subchannels.
  - ``tb/tb_unakite_lsc.sv``: clocks, resets, the home agent, the AXI4-Lite master, the ring driver and checker, and the runs.
  
--Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All thirteen runs take about 5 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
-+Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All fourteen runs take about 8 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
+-Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 5 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
++Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 8 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
  
  Stimulus
  --------
@@ -211,7 +219,28 @@ index 8f64eea..9bfa66f 100644
  - The DRAM model keeps the raw DFI beats of every burst by subchannel and address. A line that was never written is filled with known contents, encoded for the mode that the run gives its rank. A failed device is modelled by corrupting its nibbles on reads, for every address or for one address and a chosen set of beats. Single-symbol errors can also be added to random reads.
  
  Runs
-@@ -59,6 +59,9 @@ Runs
+@@ -33,10 +33,7 @@ Runs
+      - independent reads and writes (30%) on all ranks, halves balanced, a failed device on one rank and random single-symbol errors, short random ``cpl_ready`` stalls, random ring traffic. ``FIGURE independent_lines_per_kcycle`` is taken over 3,000 cycles with ``cpl_ready`` high and 16 credits a subchannel
+      - cycle-exact
+    * - ``+test=merged``
+-     - two ranks preset to paired through the map window, each with its mapped device failing, buddy pairs back to back, 8 credits a subchannel. ``FIGURE merged_lines_per_kcycle`` over 3,000 cycles
+-     - cycle-exact
+-   * - ``+test=lone_paired``
+-     - the same ranks with lone lines only. ``FIGURE lone_paired_lines_per_kcycle`` over 3,000 cycles
++     - two ranks preset to paired through the map window, each with its mapped device failing, buddy pairs back to back, 8 credits a subchannel. ``FIGURE merged_lines_per_kcycle`` over 3,000 cycles. Then, on the same ranks and credits, lone lines only, and ``FIGURE lone_paired_lines_per_kcycle`` over 3,000 cycles. In this revision the two measurements share a run, so that the bench keeps the twelve runs that the sign-off allows
+      - cycle-exact
+    * - ``+test=latency``
+      - one read at a time on an independent rank and on a paired rank, each with a failed device. ``FIGURE uncontended_read_latency_cycles`` is the longest latency from the first DFI cycle of a line to ``cpl_valid``
+@@ -48,7 +45,7 @@ Runs
+      - a switch started by a ``SWITCH`` write with ``cpl_ready`` held low until the completion buffer is full and the queue holds requests to the column pair in copy. The copy must go on, then every completion is checked. A second copy, of two rows of rank 5, then starts soon after the first with ``COPY_INTERVAL`` at 0xFFFF. Its first reads must come within 400 cycles of the ``SWITCH`` write, and no copy write may be picked in the 600 cycles after them
+      - transaction level
+    * - ``+test=flips``
+-     - the ring alone at valid rates of 100% and 10%, then a copy of four rows and one column pair a bank on rank 2, with the completion buffer full and ``cpl_ready`` low so that a request is held at the port, and credits given one at a time by the run so that a chosen copy write waits in the queue. A write to b0 row 0 is held across the flips of rows 0 and 1 and must go out paired. A read to b1 row 3 is held across three flips and must go out independent, before the copy reaches it. A read to b2 row 3 is accepted in the cycle before that row, the last of the bank, flips, so that it is in the look-up stage at the map write that sets the bank paired, and must go out paired. Each request must see at least two flips between its first cycle and its earliest insertion. ``COPY_POSITION`` and the map words are read while the copy write waits, and the lines are read back after the copy
++     - the ring alone at valid rates of 100% and 10%, then a copy of four rows and one column pair a bank on rank 2, with the completion buffer full and ``cpl_ready`` low so that a request is held at the port. The run keeps two credits on each subchannel, and only one after the copy reads of a chosen column pair, so that the pair's copy write waits in the queue for its second credit on each subchannel. It fails if that write waits with other than one credit on each subchannel. A write to b0 row 0 is held across the flips of rows 0 and 1 and must go out paired. A read to b1 row 3 is held across three flips and must go out independent, before the copy reaches it. A read to b2 row 3 is accepted in the cycle before that row, the last of the bank, flips, so that it is in the look-up stage at the map write that sets the bank paired, and must go out paired. Each request must see at least two flips between its first cycle and its earliest insertion. ``COPY_POSITION`` and the map words are read while the copy write waits, and the lines are read back after the copy
+      - transaction level
+    * - ``+test=resets``
+      - a core reset alone in mid-traffic with an AXI access in progress, accesses during the reset and the RAM clear, a request presented from the first cycle after the reset, and the scheduler released before the block. Then an AXI reset alone in mid-traffic with an access in its first cycle after, and a second core reset with the scheduler released after the block and a register write accepted during it (SLVERR). Last, a rank that had picked commands waiting at the scheduler when the second reset came is switched, and its copy must finish. The ring is checked throughout
+@@ -59,6 +56,9 @@ Runs
     * - ``+test=credits``
       - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds so that one round picks the pair in the cycle right after the buddy entered. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
       - cycle-exact up to the two copies at the end
@@ -221,7 +250,7 @@ index 8f64eea..9bfa66f 100644
     * - ``+test=regs``
       - reset values, read and write, W1C, SLVERR cases, unmapped addresses, writes to read-only registers, a read and a write in the same cycle, the map and counter windows, a paired rank whose every line brings four new error keys at once (the mapped device and three devices in separate codewords) with exact counters, sixteen devices failing at once until events are lost, ``LOST_COUNT``, ``IRQ_STATUS[4]``, ``IRQ_ENABLE`` and ``irq``
       - cycle-exact
-@@ -79,7 +82,7 @@ In every run the bench checks the following.
+@@ -76,7 +76,7 @@ In every run the bench checks the following.
  - Command ids against the slots of outstanding requests, 62 and 63 for the copy only.
  - ``wd_req_valid`` and ``wd_req_tag`` in every cycle: the line due in D is pulled in D - 5, a merged pair's second line in D - 4, and the later of two lines due in one cycle one cycle later.
  - ``dfiN_wrdata_en`` in every cycle, and every write beat symbol by symbol in its data cycle.
@@ -305,10 +334,86 @@ index 8ea0d14..432342a 100644
        end
  
 diff --git a/tb/tb_unakite_lsc.sv b/tb/tb_unakite_lsc.sv
-index 3e18302..d84abe2 100644
+index 33ff783..5c1f22e 100644
 --- a/tb/tb_unakite_lsc.sv
 +++ b/tb/tb_unakite_lsc.sv
-@@ -1698,6 +1698,185 @@ module tb_unakite_lsc;
+@@ -182,7 +182,7 @@ module tb_unakite_lsc;
+ 
+   int           flips_rank = 2;
+   int           flips_device = 11;
+-  int           held_pair = -1;       // copy column pair whose write gets no credits
++  int           held_pair = -1;       // copy column pair whose write gets one credit a subchannel
+   bit           release_at_accept;
+   longint       release_cycle = -1;
+ 
+@@ -622,15 +622,16 @@ module tb_unakite_lsc;
+     foreach (ha_q[i]) if (ha_q[i].write) golden_bad[ha_q[i].key] = 1;
+   endfunction
+ 
+-  // One credit at a time on each subchannel, and none after the copy reads of
+-  // the held column pair, so that its copy write waits in the queue. With
+-  // release_at_accept set, the write gets both credits in the cycle that the
+-  // presented request is accepted and is picked while the request is in the skid.
++  // Two credits on each subchannel, as a merged copy write needs, and one after
++  // the copy reads of the held column pair, so that its copy write waits in the
++  // queue. With release_at_accept set, the write gets its second credit on each
++  // subchannel in the cycle that the presented request is accepted and is
++  // picked while the request is in the skid.
+   function automatic void steer_credits(ref lsc_ports_t p);
+     for (int s = 0; s < 2; s++) begin
+       bit held;
+       held = held_pair >= 0 && model.copy_index == held_pair && model.copy_read_seen[s];
+-      sched.give[s] = !held && model.credits[s] == 0;
++      sched.give[s] = model.credits[s] < (held ? 1 : 2);
+     end
+     if (release_at_accept && pend_valid && p.req_ready === 1'b1) begin
+       sched.give[0] = 1;
+@@ -1101,8 +1102,11 @@ module tb_unakite_lsc;
+     gen_ranks = 8'h03;
+   endtask
+ 
++  // The ECO revision's bench has one more run, and the sign-off allows twelve,
++  // so this run measures the lone lines after the merged pairs.
+   task automatic run_merged();
+-    max_cycles = 9000;
++    int merges_before;
++    max_cycles = 18000;
+     sched.depth[0] = 8;
+     sched.depth[1] = 8;
+     paired_setup();
+@@ -1113,18 +1117,15 @@ module tb_unakite_lsc;
+     measure("merged_lines_per_kcycle", 3000);
+     drain();
+     if (model.lone_picks * 20 > model.merges) fail($sformatf("%0d lone picks against %0d merges with buddies back to back", model.lone_picks, model.merges));
+-  endtask
+ 
+-  task automatic run_lone_paired();
+-    max_cycles = 9000;
+-    paired_setup();
++    // lone lines on the same ranks
++    merges_before = model.merges;
+     gen_style = 2;
+-    gen_write_percent = 30;
+     gen_on = 1;
+     wait_cycles(500);
+     measure("lone_paired_lines_per_kcycle", 3000);
+     drain();
+-    if (model.merges != 0) fail($sformatf("%0d merges with lone lines only", model.merges));
++    if (model.merges != merges_before) fail($sformatf("%0d merges with lone lines only", model.merges - merges_before));
+   endtask
+ 
+   task automatic run_latency();
+@@ -1357,6 +1358,9 @@ module tb_unakite_lsc;
+     while (!(model.copy_index == pair && model.copy_read_seen[0] && model.copy_read_seen[1]) && cyc < deadline) @(posedge clk);
+     if (cyc >= deadline) fail($sformatf("copy reads of column pair %0d not seen", pair));
+     wait_cycles(40);
++    if (model.credits[0] != 1 || model.credits[1] != 1)
++      fail($sformatf("copy write of column pair %0d waits with %0d and %0d credits, not one on each subchannel", pair,
++                     model.credits[0], model.credits[1]));
+     model.walk_address(pair, pair_bank, pair_row, pair_col);
+     read_expect(REG_COPY_POSITION, {pair_col, pair_row, pair_bank, 3'(flips_rank)}, 32'hFFFF_FFFF, "with the copy write held");
+     read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + pair_bank)), {7'd0, 18'(pair_row), 5'(flips_device), 2'd1},
+@@ -1706,6 +1710,185 @@ module tb_unakite_lsc;
      end
    endtask
  
@@ -494,11 +599,19 @@ index 3e18302..d84abe2 100644
    task automatic run_regs();
      bit [31:0] data;
      bit [1:0] resp;
-@@ -1967,6 +2146,7 @@ module tb_unakite_lsc;
+@@ -1951,7 +2134,6 @@ module tb_unakite_lsc;
+     case (test_name)
+       "workload":    run_workload();
+       "merged":      run_merged();
+-      "lone_paired": run_lone_paired();
+       "latency":     run_latency();
+       "switch":      run_switch();
+       "copy_stress": run_copy_stress();
+@@ -1959,6 +2141,7 @@ module tb_unakite_lsc;
        "resets":      run_resets();
        "writes":      run_writes();
        "credits":     run_credits();
 +      "two_slot":    run_two_slot();
        "regs":        run_regs();
-       "ring":        run_ring();
        "random":      run_random();
+       default:       fail($sformatf("unknown run %s", test_name));
