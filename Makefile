@@ -15,15 +15,17 @@ STAMPS = $(BUILD_DIR)/stamps
 SYNTH = $(BUILD_DIR)/synth
 PNR = $(BUILD_DIR)/pnr
 
-# Sign-off groups that CI runs on every landing
+# Sign-off groups that CI runs on every landing, and on the ECO revision
 CI_GROUPS ?= lock,design,bench,coverage,mutants
+ECO_CI_GROUPS ?= design,bench
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_stitch detail_place global_route \
         cts route final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
-        xcheck-netlist own-checks ir-estimate
+        xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
+        eco-own-checks eco-signoff
 
 all: global_route
 
@@ -275,6 +277,111 @@ model:
 	  test $$status -eq 0 && grep -q "No error found" $(BUILD_DIR)/model/$$name.log || exit 1; \
 	done
 
+# ECO REVISION
+# The revision for the scheduler that holds a merged pair in two of its slots
+# on each subchannel. Its sources are a copy of the frozen ones with the
+# patches of eco/ applied, and its design description names the copy.
+ECO = $(BUILD_DIR)/eco
+ECO_SOURCES = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(STAMPS)/eco_sources.sha: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/models/*.v doc/*.rst) design.json \
+    eco/sources.py $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sha
+	python3 eco/sources.py --out $(ECO_SOURCES) $(ECO_PATCHES)
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+eco-bench: $(ECO_SOURCES)/design.json
+	python3 tools/bench.py --design $(ECO_SOURCES)/design.json --log-dir $(ECO)/bench \
+	  $(addprefix --library ,$(subst tb/models/,$(ECO_SOURCES)/tb/models/,$(SIM_LIBRARIES)))
+
+# ECO LAYOUT
+# The change is made on the routed base layout, whose cells and clock tree
+# stay where they are. The new cells take the place of fill, and only the
+# nets that the change touches are routed again.
+ECO_PNR = $(ECO)/pnr
+ECO_SCRIPTS = eco/layout.tcl eco/two_slot.tcl eco/place_in_fill.tcl
+
+$(STAMPS)/eco_1_global_route.sha: $(PNR)/9_final.odb $(ECO_SCRIPTS) $(FLOW_SHARED) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_PNR)/eco_1_global_route.odb: $(STAMPS)/eco_1_global_route.sha
+	@mkdir -p $(ECO_PNR)
+	IN_DB=$(PNR)/9_final.odb OUT_DB=$@ \
+	  $(call place_and_route,eco/layout.tcl,$(ECO_PNR)/eco_1_global_route.log) \
+	  || { tail -30 $(ECO_PNR)/eco_1_global_route.log; exit 1; }
+
+$(STAMPS)/eco_2_route.sha: $(ECO_PNR)/eco_1_global_route.odb eco/route.tcl $(FLOW_SHARED) FORCE
+	$(stamp)
+
+$(ECO_PNR)/eco_2_route.odb: $(STAMPS)/eco_2_route.sha
+	IN_DB=$(ECO_PNR)/eco_1_global_route.odb OUT_DB=$@ \
+	  $(call place_and_route,eco/route.tcl,$(ECO_PNR)/eco_2_route.log) \
+	  || { tail -30 $(ECO_PNR)/eco_2_route.log; exit 1; }
+
+# The base's final stage fills, checks and writes the outputs.
+$(STAMPS)/eco_3_final.sha: $(ECO_PNR)/eco_2_route.odb flow/9_final.tcl eco/report.tcl scripts/check_final.tcl \
+    scripts/clock_arrivals.tcl $(FLOW_SHARED) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_PNR)/eco_3_final.odb: $(STAMPS)/eco_3_final.sha
+	BUILD_DIR=$(ECO) IN_DB=$(ECO_PNR)/eco_2_route.odb OUT_DB=$@ \
+	  $(call place_and_route,flow/9_final.tcl,$(ECO_PNR)/eco_3_final.log) \
+	  || { tail -30 $(ECO_PNR)/eco_3_final.log; exit 1; }
+	BUILD_DIR=$(ECO) IN_DB=$@ REPORT=$(ECO_PNR)/eco_3_final_timing.rpt \
+	  $(call place_and_route,eco/report.tcl,$(ECO_PNR)/eco_3_report.log) \
+	  || { tail -30 $(ECO_PNR)/eco_3_report.log; exit 1; }
+	@grep "worst_slack" $(ECO_PNR)/eco_3_final_timing.rpt
+
+$(ECO_PNR)/eco_3_final.v $(ECO_PNR)/eco_3_final.def: $(ECO_PNR)/eco_3_final.odb ;
+$(ECO_PNR)/reports/9_final_clock_arrivals.txt: $(ECO_PNR)/eco_3_final.odb ;
+
+$(ECO_PNR)/eco_3_final.gds: $(ECO_PNR)/eco_3_final.odb flow/gds.py
+	GDS_DIR=$(ECO_PNR)/gds IN_DEF=$(ECO_PNR)/eco_3_final.def OUT_GDS=$@ klayout -zz -r flow/gds.py \
+	  > $(ECO_PNR)/gds.log 2>&1 || { tail -20 $(ECO_PNR)/gds.log; exit 1; }
+
+eco: $(ECO_PNR)/eco_3_final.gds
+
+eco-views: $(ECO_PNR)/eco_3_final.odb $(ECO_PNR)/eco_3_final.gds
+	@mkdir -p $(ECO)/views
+	for corner in slow typical fast; do \
+	  CORNER=$$corner IN_DB=$(ECO_PNR)/eco_3_final.odb OUT_DB=$(ECO)/views/unakite_lsc \
+	    $(call place_and_route,flow/views.tcl,$(ECO_PNR)/views_$$corner.log) || exit 1; \
+	done
+	CORNER=typical MODE=shift IN_DB=$(ECO_PNR)/eco_3_final.odb OUT_DB=$(ECO)/views/unakite_lsc \
+	  $(call place_and_route,flow/views.tcl,$(ECO_PNR)/views_shift.log)
+	cp $(ECO_PNR)/eco_3_final.gds $(ECO)/views/unakite_lsc.gds
+
+# The synthesis of the revision's RTL gives the equivalence check its hints
+# and sign-off its reference netlist.
+$(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(ECO)/synth
+	BUILD_DIR=$(ECO) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(ECO_SOURCES)/design.json"))["files"])'),$(ECO)/synth/synth.log) \
+	  || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+
+eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
+	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
+
+# ECO SIGN-OFF
+# The revision's own sign-off configuration, with the locked limits and the
+# routed base frozen, and the own checks on its layout. The scan chains are
+# the base's, which the change leaves alone.
+ECO_CONFIG = signoff/unakite_lsc_eco.toml
+ECO_SIGNOFF_FAILED = $(ECO)/signoff_failed.txt
+
+eco-own-checks:
+	$(MAKE) -k own-checks FINAL_NETLIST=$(ECO_PNR)/eco_3_final.v FINAL_DEF=$(ECO_PNR)/eco_3_final.def \
+	  CLOCK_ARRIVALS=$(ECO_PNR)/reports/9_final_clock_arrivals.txt CHECKS=$(ECO)/checks
+
+eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
+	@rm -f $(ECO_SIGNOFF_FAILED)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco-own-checks || echo own-checks >> $(ECO_SIGNOFF_FAILED)
+	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
+
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	python3 scripts/check_stage_reports.py --pnr tests/cases/stage_reports --macros 1 \
@@ -351,11 +458,13 @@ ci: check-tools
 	# The sign-off groups run beside the flow, so that CI stays near 20 minutes.
 	( signoff run $(CONFIG) --only $(CI_GROUPS) > $(BUILD_DIR)/ci_signoff.log 2>&1 \
 	    || echo "signoff $(CI_GROUPS)" >> $(CI_FAILED) ) & \
+	( { $(MAKE) eco-sources && signoff run $(ECO_CONFIG) --only $(ECO_CI_GROUPS) --out $(ECO)/ci_signoff; } \
+	    > $(BUILD_DIR)/ci_eco_signoff.log 2>&1 || echo "ECO signoff $(ECO_CI_GROUPS)" >> $(CI_FAILED) ) & \
 	$(MAKE) scan_stitch || echo flow >> $(CI_FAILED); \
 	$(MAKE) --output-sync=target -j 4 -k check-stage-reports equivalence early check-floorplan check-selftest \
 	  || echo "checks after the scan stitch" >> $(CI_FAILED); \
 	wait; \
-	cat $(BUILD_DIR)/ci_signoff.log
+	cat $(BUILD_DIR)/ci_signoff.log $(BUILD_DIR)/ci_eco_signoff.log
 	@if [ -s $(CI_FAILED) ]; then echo "CI failed:" $$(cat $(CI_FAILED)); exit 1; fi
 	@echo "CI passed"
 

@@ -62,11 +62,11 @@
       "+test=latency",
       "+test=switch",
       "+test=copy_stress",
+      "+test=flips",
       "+test=resets",
       "+test=writes",
       "+test=credits",
       "+test=regs",
-      "+test=ring",
       "+test=random +seed=7"
     ]
   },

@@ -97,13 +97,13 @@ Each serious finding has a bench run or a flow stage that covers it. None of the
    * - DR-17
      - The ECO changes the merge rule, and the copy write-back is a merged pair too.
      - minor
-     - Copy commands pass through the same pick, so the ECO rule covers them. The buddy bit is registered in the base, so the ECO adds no flops.
-     - runs ``switch`` and ``copy_stress`` on the ECO revision
+     - Copy commands pass through the same pick, so the ECO rule covers them. The buddy bit is registered in the base. The two-credit state takes two spare flops, which stand on the clock tree already.
+     - runs ``switch``, ``copy_stress`` and the copy-write rounds of the two-slot run on the ECO revision
    * - DR-18
      - Ring flops reset by ``rst_n`` would drop mesh traffic during a reset of the block alone.
      - minor
      - The ring stages have no reset.
-     - runs ``resets`` and ``ring``
+     - runs ``resets`` and ``flips``, and the ring check of every run
    * - SR-1
      - A request to a line of the column pair in copy, queued before the copy reached it, is older than the copy read of that line. The copy read waits on it and it waits on the copy.
      - serious
@@ -123,7 +123,7 @@ Each serious finding has a bench run or a flow stage that covers it. None of the
      - A header held before insertion across two row flips compares only with the last flipped row and enters in the wrong mode.
      - serious
      - The mode is decided at insertion from the map word and the live copy position. Map writes make the header in the look-up stage read the map again.
-     - run ``switch``, pipeline model
+     - runs ``switch`` and ``flips``, pipeline model
    * - SR-5
      - One request to the row in copy holds the head of the completion order, so every rank stalls for the whole row.
      - serious

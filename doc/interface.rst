@@ -269,6 +269,17 @@ A paired pick P merges with its buddy B when B is ready, paired, of the same typ
 
 Requests to one line keep their order, because of rule 2 and because the scheduler never reorders commands to one line. Requests to different lines may be sent in any order that the rules above give; the reference model gives the exact order.
 
+Revision for the two-slot scheduler
+-----------------------------------
+
+The scheduler's next revision holds a merged pair in two of its queue slots on each subchannel. The block has a revision for it, which the engineering change in ``eco/`` makes from the frozen design. Both revisions are delivered, and only the credit rules below differ.
+
+- A paired entry whose buddy is ready for a merge (the merge rule above) needs two credits on each subchannel. With fewer it is not picked, neither as a merged pair nor as a lone line. When it is the oldest ready entry, it reserves both subchannels, as any oldest ready entry does, and a younger entry reserves nothing.
+- A merged pair consumes two credits on each subchannel in its pick cycle.
+- The scheduler returns both credits of a merged pair on each subchannel, one pulse a cycle, once the pair has issued.
+
+The copy's write is always merged, so it needs two credits on each subchannel too. A lone paired line and an independent line need and consume one credit as before.
+
 Mode switch and background copy
 --------------------------------
 
@@ -339,7 +350,7 @@ AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] crossing recorded as a pending switch, [1] copy done, [2] second failed device, [3] poisoned copy line, [4] error event lost
+     - [0] switch recorded as pending, by a crossing or a ``SWITCH`` write, [1] copy done, [2] second failed device, [3] poisoned copy line, [4] error event lost
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
