@@ -1,0 +1,87 @@
+ECO for the two-slot scheduler
+==============================
+
+The ECO revision makes a merged pair need and take two credits on each subchannel (Specification, ECO). Its RTL and bench are the frozen ones with the patches in ``eco/``, and its layout is the routed base of commit b143e62 changed by ``eco/layout.tcl`` and ``eco/route.tcl``, then filled, checked and written by the base's final stage. Every figure below is from the flow's own timing at SS in ``func`` with 40 ps of uncertainty and 5% derates, unless it says otherwise.
+
+First version
+-------------
+
+The first version of the change read the credit availability through a tree of OR4 and OR2 gates for whether the oldest entry merges, and computed the counter's next value after the base's own (a decrement of the base value, then an OR of its bits). It added 74 cells and read -399 ps on the global routes. Two paths were late:
+
+- The counter's path ran through the base's adder, then through five more gates of the change. The base adder's output came at 1,484 ps against 1,468 required.
+- The pick's path through the credits gained the whole merge tree. In the base that path had 158 ps of slack after routing, and the tree with its last gate took 355 ps.
+
+The counter's next value now comes from early values of the counter alone (count + return - 2, and whether next > 1 for either count of used credits), which the late signals choose in one gate. Bit 0 of the base's next value tells a pick that used one credit from one that used none. The merge tree is now one-stage SLVT gates (NOR3, NOR3, NAND3, NOR3) on the registers' QN outputs, and the last gate of the availability is one OAI21 for subchannel 0 and an OA21 for subchannel 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - cells added
+     - setup on global routes (ps)
+     - setup routed (ps)
+   * - OR tree, counter after the base's next value
+     - 74
+     - -399
+     - not routed
+   * - one-stage tree, counter chosen late
+     - 150
+     - +19.2
+     - -9.5
+   * - the same, flavour swaps on the extracted wires down to 15 ps
+     - 150 and 30 swapped
+     - +16.0
+     - +21.1
+
+The first flavour swap was the flow's own setup repair with only threshold swaps allowed. It changed 12,755 cells and inserted 18 hold buffers, so the ECO now swaps the cells of the worst path itself, one path at a time, and leaves clock tree cells alone. Its first version also took clock tree buffers, which the frozen check found (27 clock tree cells changed).
+
+Result
+------
+
+From ``make eco`` on commit e16668b::
+
+    availability_gate 0 _17228_ AND2x2_ASAP7_75t_L loads_moved 3
+    availability_gate 1 _17230_ NAND2x1_ASAP7_75t_L loads_moved 4
+    cells_added 150
+    cells_removed 4
+    placed 150 farthest_um 2.26
+    nets_rerouted 255
+    router_drc_violations 0
+    cells_swapped 30
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (b143e62)
+     - ECO
+   * - setup at SS, ``func``
+     - +27.2 ps
+     - +21.1 ps
+   * - hold at FF
+     - +7.1 ps
+     - +7.8 ps
+   * - cells added, removed, moved
+     -
+     - 150, 4, 0 (and 76 one-site fill cells)
+   * - cells changed in flavour
+     -
+     - 30, none of the clock tree
+   * - router DRC
+     - 0
+     - 0
+   * - design area
+     - 18,848 um2
+     - 18,869 um2
+
+The four removed cells are the two gates that gave the pick its credit availability, whose loads now take the new one, and the tie cells of the two spare flops that became ``credit_two``. The sign-off's frozen check, run alone on an earlier build of the same scripts, found no change of ports, pins, outline or clock tree, only these four cells in placement, and cells_added=150, cells_moved=0.
+
+The ECO netlist is proved equivalent to the patched RTL by ``make eco-equivalence`` (EQUIVALENT, about a minute at 8 threads). The routed base netlist against the same RTL, the check's bad input, ended without an answer (exit 2) after 15 minutes, which the job counts as a failure.
+
+The bench of the revision (``make eco-bench``) passes all twelve runs. Run ``two_slot`` fails on the base RTL with ``merged pick with 1 credits on subchannel 0``. To stay within the sign-off's twelve runs, run ``merged`` of the revision measures the lone lines after the merged pairs, in place of run ``lone_paired``.
+
+What was not done
+-----------------
+
+- The ECO moved no cell, but 76 fill cells were split to make room, and the fill of the base is not kept cell for cell.
+- The names of the two removed gates come from the base's synthesis, so the frozen table lists them by name and must follow a new base.
