@@ -136,3 +136,13 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,848 routed
      - Sign-off run 4
+   * - ECO for the two-slot scheduler on the routed base
+     - e16668b (base b143e62)
+     - ECO routed, GDS
+     - +21.1 routed
+     - 0
+     - +7.8 at FF
+     - incremental, 255 nets
+     - 0
+     - 18,869 routed
+     - ECO for the two-slot scheduler
