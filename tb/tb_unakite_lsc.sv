@@ -1464,9 +1464,7 @@ module tb_unakite_lsc;
     send_request(0, flips_rank, 2, 3, 0, 1);
     drain();
 
-    // Bit 0 is left out: it is named for a crossing, and the interface does
-    // not say whether a SWITCH write sets it.
-    read_expect(REG_IRQ_STATUS, 32'h2, 32'h0000_001E, "after the copy");
+    read_expect(REG_IRQ_STATUS, 32'h3, 32'h0000_001F, "after the copy");
     read_expect(REG_COPY_POSITION, {7'd0, 17'd3, 5'd31, 3'(flips_rank)}, 32'hFFFF_FFFF, "after the copy");
     for (int b = 0; b < 32; b += 5)
       read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + b)), {7'd0, 18'd4, 5'(flips_device), 2'd2}, 32'hFFFF_FFFF, "after the copy");
