@@ -25,7 +25,7 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-signoff
+        eco-own-checks eco-ir-estimate eco-signoff
 
 all: global_route
 
@@ -253,10 +253,12 @@ xcheck-netlist: $(FINAL_NETLIST) $(SIM_CELLS)
 # power from the sign-off's power report of the same layout.
 POWER_REPORT ?= $(BUILD_DIR)/signoff/unakite_lsc/power/instances.tsv
 
-ir-estimate: $(PNR)/9_final.odb
+IR_DB ?= $(PNR)/9_final.odb
+
+ir-estimate: $(IR_DB)
 	@mkdir -p $(CHECKS)
 	for net in VDD VSS; do \
-	  NET=$$net IN_DB=$(PNR)/9_final.odb POWER_REPORT=$(POWER_REPORT) BUMPS=signoff/unakite_lsc.bumps.toml \
+	  NET=$$net IN_DB=$(IR_DB) POWER_REPORT=$(POWER_REPORT) BUMPS=signoff/unakite_lsc.bumps.toml \
 	    OUT=$(CHECKS)/ir_$$net.csv $(call place_and_route,scripts/ir_estimate.tcl,$(CHECKS)/ir_$$net.log) || exit 1; \
 	  echo "$$net $$(grep 'Worstcase IR drop\|Percentage drop' $(CHECKS)/ir_$$net.log | tr -s ' ' | tr '\n' ' ')"; \
 	done
@@ -375,6 +377,10 @@ ECO_SIGNOFF_FAILED = $(ECO)/signoff_failed.txt
 eco-own-checks:
 	$(MAKE) -k own-checks FINAL_NETLIST=$(ECO_PNR)/eco_3_final.v FINAL_DEF=$(ECO_PNR)/eco_3_final.def \
 	  CLOCK_ARRIVALS=$(ECO_PNR)/reports/9_final_clock_arrivals.txt CHECKS=$(ECO)/checks
+
+eco-ir-estimate:
+	$(MAKE) ir-estimate IR_DB=$(ECO_PNR)/eco_3_final.odb CHECKS=$(ECO)/checks \
+	  POWER_REPORT=$(BUILD_DIR)/signoff/unakite_lsc-eco/power/instances.tsv
 
 eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
 	@rm -f $(ECO_SIGNOFF_FAILED)
