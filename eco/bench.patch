@@ -189,7 +189,7 @@ index 35d26a3..7706c10 100644
        if (!p.cpl_ready) ready_low_cycle = cycle;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index c6605ff..3c53c1c 100644
+index 77be74b..bbc0b30 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,7 +1,7 @@
@@ -240,9 +240,12 @@ index c6605ff..3c53c1c 100644
       - transaction level
     * - ``+test=resets``
       - a core reset alone in mid-traffic with an AXI access in progress, accesses during the reset and the RAM clear, a request presented from the first cycle after the reset, and the scheduler released before the block. Then an AXI reset alone in mid-traffic with an access in its first cycle after, and a second core reset with the scheduler released after the block and a register write accepted during it (SLVERR). Last, a rank that had picked commands waiting at the scheduler when the second reset came is switched, and its copy must finish. The ring is checked throughout
-@@ -59,6 +56,9 @@ Runs
+@@ -57,8 +54,11 @@ Runs
+      - sustained writes on both subchannels at ``WR_LEAD`` 8 and 15 with ``cpl_ready`` back-pressure, merged and lone paired writes, then reads of the written lines
+      - cycle-exact
     * - ``+test=credits``
-      - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds so that one round picks the pair in the cycle right after the buddy entered. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
+-     - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds so that one round picks the pair in the cycle right after the buddy entered. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
++     - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds. In this revision no round can pick the pair in the cycle right after the buddy entered, because the merge needs a second credit on each subchannel and credits come back one a cycle. So that entry 16 is still checked in its first cycle, a read of each half then takes entry 16 behind 16 reads of the other half that wait for credits, and must be picked at once. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
       - cycle-exact up to the two copies at the end
 +   * - ``+test=two_slot``
 +     - a scheduler of 63 slots on each subchannel. Merged pairs on a paired rank while one subchannel gets a credit every fourth cycle, so that the other counter stays near 63. Then, with every credit held, eight rounds in which an oldest merged pair ahead of independent reads to both subchannels is given single credits on one or both subchannels, with gaps or in alternate cycles. The pair and the reads must wait, and the pair must go in the first cycle that it can use its second credit on each subchannel. A read then passes a younger pair that is short of credits behind an oldest read that waits. Then credits in alternate cycles under merged and independent traffic. Last, a copy of rank 6 in which the copy writes of the first four column pairs wait with single credits, and each must reach the port two cycles after its second credit. The run fails if fewer than 20 merged picks had 62 or 63 credits, if a round's pair did not wait, or if fewer than 10 merged picks waited for credits in alternate cycles or fewer than four copy writes for their second credit
@@ -334,7 +337,7 @@ index 8ea0d14..432342a 100644
        end
  
 diff --git a/tb/tb_unakite_lsc.sv b/tb/tb_unakite_lsc.sv
-index 33ff783..5c1f22e 100644
+index 8aa857e..57c598d 100644
 --- a/tb/tb_unakite_lsc.sv
 +++ b/tb/tb_unakite_lsc.sv
 @@ -182,7 +182,7 @@ module tb_unakite_lsc;
@@ -413,7 +416,46 @@ index 33ff783..5c1f22e 100644
      model.walk_address(pair, pair_bank, pair_row, pair_col);
      read_expect(REG_COPY_POSITION, {pair_col, pair_row, pair_bank, 3'(flips_rank)}, 32'hFFFF_FFFF, "with the copy write held");
      read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + pair_bank)), {7'd0, 18'(pair_row), 5'(flips_device), 2'd1},
-@@ -1706,6 +1710,185 @@ module tb_unakite_lsc;
+@@ -1665,9 +1669,11 @@ module tb_unakite_lsc;
+     wait_cycles(1200);
+     drain();
+ 
+-    // The buddy takes entry 16 behind its partner and 15 younger reads. The
+-    // credits come back after a delay that is swept, so that in one of the
+-    // rounds the pair is picked in the cycle right after the buddy entered.
++    // The buddy takes entry 16 behind its partner and 15 younger reads, and
++    // the credits come back after a delay that is swept. A merge needs two
++    // credits on each subchannel in this revision, and they come back one a
++    // cycle, so no round picks the pair in the cycle right after the buddy
++    // entered.
+     for (int delay = 0; delay < 8; delay++) begin
+       use_up_credits(4, 30);
+       send_request(0, 0, 7, 3, 40 + delay, 0);
+@@ -1678,6 +1684,23 @@ module tb_unakite_lsc;
+       wait_idle();
+     end
+ 
++    // An independent read takes entry 16 behind 16 reads of the other half,
++    // which wait for credits, and must be picked in its first cycle there.
++    for (int half = 0; half < 2; half++) begin
++      int picks;
++      use_up_credits(4, 30);
++      for (int i = 0; i < 16; i++) send_request(0, 4, 7, 5, i, half);
++      release_credits(half, 1 - half);
++      wait_cycles(4);
++      picks = model.picks;
++      send_request(0, 4, 7, 5, 16, 1 - half);
++      wait_cycles(8);
++      if (model.picks != picks + 1)
++        fail($sformatf("%0d picks with the read to half %0d in entry 16, not one", model.picks - picks, 1 - half));
++      sched.credit_policy = 0;
++      wait_idle();
++    end
++
+     // Buddies in entries 3 and 9 enter behind the first copy reads of a
+     // rank, which wait for credits as well, and must still merge with their
+     // partners in entries 0 and 1. The second round picks one cycle later.
+@@ -1704,6 +1727,185 @@ module tb_unakite_lsc;
      end
    endtask
  
@@ -599,7 +641,7 @@ index 33ff783..5c1f22e 100644
    task automatic run_regs();
      bit [31:0] data;
      bit [1:0] resp;
-@@ -1951,7 +2134,6 @@ module tb_unakite_lsc;
+@@ -1949,7 +2151,6 @@ module tb_unakite_lsc;
      case (test_name)
        "workload":    run_workload();
        "merged":      run_merged();
@@ -607,7 +649,7 @@ index 33ff783..5c1f22e 100644
        "latency":     run_latency();
        "switch":      run_switch();
        "copy_stress": run_copy_stress();
-@@ -1959,6 +2141,7 @@ module tb_unakite_lsc;
+@@ -1957,6 +2158,7 @@ module tb_unakite_lsc;
        "resets":      run_resets();
        "writes":      run_writes();
        "credits":     run_credits();
