@@ -1,0 +1,57 @@
+ECO sign-off runs
+=================
+
+The whole sign-off of the ECO revision, with its own configuration (``signoff/unakite_lsc_eco.toml``): the locked limits, the revision's patched sources, the routed base of commit b143e62 frozen, and the goal of at most 300 cells added or moved.
+
+ECO sign-off run 1
+------------------
+
+Run as ``make eco-signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` on commit e16668b, which built the ECO layout, its views and the synthesis of the patched RTL, ran the revision's bench, the sign-off (about 100 minutes) and then the own checks. The verdict was ``SIGNOFF FAIL``: 27 checks passed, and two failed that were not yet in the pending list.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 845 s
+            note: placement: frozen.except allows 4 changes
+    PASS  mutants      2 of 2 items passed, 3267 s
+            note: survivor 26 (all): .../eco/src/rtl/lsc_req_queue.sv:785: u_queue.insert_vector[16] stuck at 0 as the condition of 'if (insert_vector[i]) begin', in the logic of u_queue.ready_next
+            note: survivor 28 (all): .../eco/src/rtl/lsc_switch_seq.sv:433: u_switch.g_outstanding[7].decrement[3] stuck at 0 in 'outstanding[r] + increment - decrement', in the logic of u_switch.outstanding (Yosys's $sub, pin B, bit 3 of 5)
+    FAIL  ir           1 of 2 items passed, 2569 s
+            fail drop/VSS: 7.6673 % (at most 3), 53.7 mV at u_completion.g_macro[1].u_ram.u_macro (74.596, 214.8)
+    ERROR equiv        5 of 6 items passed, 3313 s
+            error registers: 21 of 18640 registers' next states are undecided: u_decp.syndrome_values[113], u_decp.syndrome_values[119], u_decp.syndrome_values[19], u_decp.syndrome_values[20], u_decp.syndrome_values[26] and 16 more
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL unakite_lsc-eco (not signed off): 27 passed; failed: equiv, ir; not applicable: antenna, rebuilt, levels, faults, record
+
+    VT MIX PASS SLVT 4.9% of 109780 cells, limit 28%
+    CLOCK TREE PASS skew within 30 ps
+    SCAN PASS 8 chains, 2325 to 2326 flops
+    XCHECK PASS 612 cycles with every control output known
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, sign-off run 4
+     - ECO, ECO sign-off run 1
+   * - setup at SS, ``func``
+     - +43.7 ps
+     - +43.7 ps
+   * - hold at FF
+     - +7.8 ps
+     - +8.3 ps
+   * - cells added or moved (goal at most 300)
+     -
+     - 150
+   * - synthesis cells
+     - 84,762
+     - 84,205 (the patched RTL)
+   * - power
+     - 84.0 mW
+     - 84.0 mW
+
+Diagnosis:
+
+- The drop on VSS is the base's, at the sign-off's macro power. The pending row of the base names ``unakite_lsc`` and does not cover the revision's name, ``unakite_lsc-eco``, so the revision got a row of its own. ``make eco-ir-estimate`` at the requirements' macro power reads 2.53% on VSS and 1.27% on VDD.
+- The equivalence check compares the layout with ``files.synth``, the synthesis of the patched RTL. The ECO layout keeps the base's synthesis with the change added, while the new synthesis differs in every unit (84,205 cells against 84,772). The sign-off's prover gives up on 21 XOR-heavy registers (GF syndromes of the paired decoder and DFI write data of the encoders) within its conflict limit. The project's own proof (``make eco-equivalence``) finds the ECO netlist equal to the patched RTL, and the sign-off's ``rtl`` check, which compares the netlist with the patched RTL, passes. The item is listed as a ``tool:`` row, with the own proof standing in.
+- Survivor 28 cannot be killed: ``decrement`` is the sum of five one-bit terms, at most 5, so its bit 3 is always 0. The base's run 4 reported the same survivor.
+- Survivor 26 is a request inserted into queue entry 16 that, with the mutant, becomes ready a cycle late. The base's credits run shows it in one round, where a merged pair is picked in the cycle right after its buddy enters entry 16. In the revision that cycle cannot come, because a merged pair waits for its second credit. The revision's credits run now ends with two rounds in which 16 reads of one half wait in entries 0 to 15 and a read of the other half takes entry 16 and must be picked in its first cycle there (commit c668b00). A copy of the ECO RTL with this one mutant fails the run (``no command at the scheduler port, model picked request 2332``), and all twelve runs pass on the ECO RTL. The sign-off's mutation check was not run again after the change.
