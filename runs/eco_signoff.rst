@@ -55,3 +55,19 @@ Diagnosis:
 - The equivalence check compares the layout with ``files.synth``, the synthesis of the patched RTL. The ECO layout keeps the base's synthesis with the change added, while the new synthesis differs in every unit (84,205 cells against 84,772). The sign-off's prover gives up on 21 XOR-heavy registers (GF syndromes of the paired decoder and DFI write data of the encoders) within its conflict limit. The project's own proof (``make eco-equivalence``) finds the ECO netlist equal to the patched RTL, and the sign-off's ``rtl`` check, which compares the netlist with the patched RTL, passes. The item is listed as a ``tool:`` row, with the own proof standing in.
 - Survivor 28 cannot be killed: ``decrement`` is the sum of five one-bit terms, at most 5, so its bit 3 is always 0. The base's run 4 reported the same survivor.
 - Survivor 26 is a request inserted into queue entry 16 that, with the mutant, becomes ready a cycle late. The base's credits run shows it in one round, where a merged pair is picked in the cycle right after its buddy enters entry 16. In the revision that cycle cannot come, because a merged pair waits for its second credit. The revision's credits run now ends with two rounds in which 16 reads of one half wait in entries 0 to 15 and a read of the other half takes entry 16 and must be picked in its first cycle there (commit c668b00). A copy of the ECO RTL with this one mutant fails the run (``no command at the scheduler port, model picked request 2332``), and all twelve runs pass on the ECO RTL. The sign-off's mutation check was not run again after the change.
+
+ECO sign-off run 2
+------------------
+
+Run as ``signoff run signoff/unakite_lsc_eco.toml --record -j 8`` on commit 00064e6, with the two rows above in the pending list and the layout, views and sources of run 1. It took 106 minutes and ended ``SIGNOFF OPEN``, with only the two listed items open. The figures are in runs/signoff.csv under ``unakite_lsc-eco``.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 724 s
+    OPEN  ir           1 of 2 items passed, 2985 s
+    OPEN  equiv        5 of 6 items passed, 4387 s
+            error registers: 21 of 18640 registers' next states are undecided: ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2961 s
+    SIGNOFF OPEN unakite_lsc-eco (not signed off): 27 passed; open: equiv, ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The bench of this run is the one before commit c668b00, so the mutation check reported survivor 26 again. The better test of commit c668b00 was checked only against a copy of the RTL with that one mutant, and the mutation check was not run again.

@@ -146,3 +146,13 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,869 routed
      - ECO for the two-slot scheduler
+   * - ECO sign-off runs 1 and 2
+     - e16668b and 00064e6 (ECO layout of e16668b)
+     - ECO whole sign-off
+     - sign-off +43.7
+     - 0
+     - sign-off +8.3 at FF
+     - incremental, 255 nets
+     - 0
+     - 18,869 routed
+     - ECO sign-off runs
