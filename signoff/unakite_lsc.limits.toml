@@ -103,3 +103,9 @@ min = 495
 [[goal]]
 figure = "bench_max_uncontended_read_latency_cycles"
 max = 9
+
+# OUTLINE, fixed at RTL freeze: die 158.112 x 237.600 um, 1.5:1 tall at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37567.0
+max = 37568.0
