@@ -126,7 +126,7 @@ set ram [$db findMaster fakeram7_256x32]
 set regfile_width [um [$regfile getWidth]]
 set regfile_height [um [$regfile getHeight]]
 set ram_height [um [$ram getHeight]]
-set pair_offset [expr {3 * $m9_pitch}]
+set pair_offset [expr {$pair_pitches * $m9_pitch}]
 
 # Ring stages are fenced against the north and south edges, under and over
 # the ring pins, which are centred on the die.
@@ -146,11 +146,29 @@ set south_fence [list $ring_left $core_bottom $ring_right [expr {$core_bottom + 
 # half to the decoders.
 set left_column [snap_down [expr {$die_width / 2 - $pair_offset - $regfile_width}] $macro_step_x]
 set right_column [expr {$left_column + $pair_offset}]
+set pair_centre [expr {$left_column + ($pair_offset + $regfile_width) / 2}]
 set stack_pitch [snap_up [expr {$regfile_height + $macro_halo_y}] $macro_step_y]
-set north_upper [snap_down [expr {[lindex $north_fence 1] - $macro_halo_y - $regfile_height}] $macro_step_y]
-set south_lower [snap_up [expr {[lindex $south_fence 3] + $macro_halo_y}] $macro_step_y]
+set group_height [expr {$stack_pitch + $regfile_height}]
+
+# Bump rows lie on a half-pitch grid centred on the die, VDD on the even rows
+# and VSS on the odd ones. Each group is centred on the VSS row nearest the
+# fence that it borders, so that a VSS bump lies between its two macros and
+# a VDD bump over each of them.
+set bump_step [expr {$bump_pitch / 2}]
+set bump_rows [expr {int(($die_height - $bump_pad) / $bump_step) + 1}]
+set bump_first_row [expr {($die_height - ($bump_rows - 1) * $bump_step) / 2}]
+set vss_rows {}
+for {set row 1} {$row < $bump_rows} {incr row 2} {
+  lappend vss_rows [expr {$bump_first_row + $row * $bump_step}]
+}
+set north_lower [snap_down [expr {[lindex $vss_rows end] - $group_height / 2 + $macro_step_y / 2}] $macro_step_y]
+set south_lower [snap_down [expr {[lindex $vss_rows 0] - $group_height / 2 + $macro_step_y / 2}] $macro_step_y]
+if {$north_lower + $group_height + $macro_halo_y > [lindex $north_fence 1] ||
+    $south_lower - $macro_halo_y < [lindex $south_fence 3]} {
+  error "completion groups centred on the VSS rows [lindex $vss_rows 0] and [lindex $vss_rows end] overlap a ring fence"
+}
 set group_rows [list \
-  $north_upper [expr {$north_upper - $stack_pitch}] \
+  [expr {$north_lower + $stack_pitch}] $north_lower \
   [expr {$south_lower + $stack_pitch}] $south_lower]
 
 set macro_places {}
@@ -161,10 +179,16 @@ foreach y $group_rows index {0 2 4 6} {
 
 # The map RAM faces the queue and the AXI pins across the west third, and the
 # counter RAM faces the decoders in the east third. Both sit against the north
-# edge, on the same strap pattern as the completion columns.
+# edge, each under the bump column 50 um beside the pairs, centred on the gap
+# between two M9 straps nearest that column, as the pairs are.
 set ram_y [snap_down [expr {$core_top - $ram_height}] $macro_step_y]
-set map_x [expr {$left_column - $pair_offset}]
-set counter_x [snap_up $ring_right $m9_pitch $left_column]
+set ram_width [um [$ram getWidth]]
+set ram_offset [expr {$m9_pitch / 2 * round($bump_pitch / ($m9_pitch / 2))}]
+set map_x [expr {$pair_centre - $ram_offset - $ram_width / 2}]
+set counter_x [expr {$pair_centre + $ram_offset - $ram_width / 2}]
+if {$counter_x < $ring_right} {
+  error "counter RAM at $counter_x overlaps the ring fence, which ends at $ring_right"
+}
 lappend macro_places $map_ram $map_x $ram_y R0
 lappend macro_places $counter_ram $counter_x $ram_y MY
 
@@ -475,12 +499,15 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 # M9 by via stacks wherever they cross an M9 strap of their net. M8 straps run
 # along the middle of every row, the nets alternating, narrow enough that the
 # stacks of the rails on either side pass them, and tie the M9 straps
-# together. The M9 pattern repeats with the macro columns, so every macro has
-# a strap of each net over its stripes. Stacks are two cuts wide to keep M3 to
-# M7 free for signals.
+# together. Every macro has two whole M9 straps of each net over its stripes.
+# The rails' stacks are two cuts wide to keep M3 to M7 free for signals. The
+# macros' stacks take up to eight cuts, since a macro draws its current
+# through the few places where its stripes cross a strap of their net.
 # The macros cut the M8 straps, so a macro column and the channel beside it
-# are fed along their M9 straps alone. With a pair of M8 straps every 20 rows
-# and 1.6 um of M9, VSS dropped 139 mV at the completion macros in sign-off.
+# are fed along their M9 straps alone, and the bump column over the pair
+# feeds the two straps of each net nearest the channel directly. With one
+# strap of each net a macro and the VSS bumps 20 um beside the pairs, VSS
+# dropped 54 mV at the completion macros in sign-off.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -488,7 +515,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # exactly mid-row. Half a strap width lower, the rail stacks below it came
 # within 35 nm on M8 (40 nm rule) and 55 nm on V8 (57 nm rule).
 set m8_offset [expr {2.5 * $row_height}]
-set m9_offset [expr {fmod($left_column + ($regfile_width - $m9_pitch / 2) / 2 - $m9_width / 2 - $core_left, $m9_pitch)}]
+set m9_offset [expr {fmod($pair_centre + $m9_pitch / 4 - $core_left, $m9_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -502,7 +529,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo 0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns $macro_stack_columns
 
 # Fault files are only written when there is a fault, so old ones go first.
 foreach name {failed_vias grid_VDD grid_VSS} {

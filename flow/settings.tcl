@@ -152,10 +152,13 @@ set frozen_core_height 235.440
 set macro_step_x 0.432
 set macro_step_y 2.16
 
-# Facing macros leave a channel of three M9 pitches less one macro width
-# (11.08 um), so that both columns of a pair stand on the same strap pattern.
+# Facing macros stand four M9 pitches apart and leave a channel of 8.92 um.
+# The pair is centred on a gap between two M9 straps, so that each macro has
+# two whole straps of each net over its stripes, and the two straps nearest
+# the channel, one of each net, lie under a bump column.
 # A gap between a macro and another macro or the core edge that is narrower
 # than a channel holds no cells.
+set pair_pitches 4
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set channel_density 50
@@ -169,8 +172,17 @@ set tap_distance 25
 set rail_width 0.018
 set m8_width 0.08
 set m8_pitch 0.54 ;# a strap of each net in every other row
-set m9_width 2.20 ;# 1.0 um apart, the spacing of wires this long
-set m9_pitch 6.48
+set m9_width 1.16 ;# 1.0 um apart, the spacing of wires this long
+set m9_pitch 4.32
+set macro_stack_columns 8
+
+# BUMPS
+# The chip feeds both nets from one bump array on M9. Its columns are 50 um
+# apart and carry bumps of both nets, VDD and VSS alternating every 25 um,
+# with the rows centred on the die. A column stands over the completion
+# pairs, and each completion group is centred on a VSS row.
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # SCAN
 set scan_chain_count 8

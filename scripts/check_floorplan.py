@@ -299,7 +299,7 @@ def check_macros(report, design, settings, sizes):
     report.check("completion groups", len(north) == 4 and len(south) == 4 and in_west,
                  f"{len(north)} north-west and {len(south)} south-west, between the west quarter and the middle")
 
-    channel = 3 * number(settings, "m9_pitch") - sizes["fakeregfile_64x64"][0]
+    channel = number(settings, "pair_pitches") * number(settings, "m9_pitch") - sizes["fakeregfile_64x64"][0]
     faults = []
     for name, box in boxes.items():
         orient = ORIENT_NAMES.get(regfiles[name]["orient"], regfiles[name]["orient"])
@@ -341,7 +341,7 @@ def check_keepouts(report, design, settings, sizes):
     row_height = number(settings, "row_height")
     halo_x = number(settings, "macro_halo_x")
     halo_y = number(settings, "macro_halo_y")
-    channel = 3 * number(settings, "m9_pitch") - sizes["fakeregfile_64x64"][0]
+    channel = number(settings, "pair_pitches") * number(settings, "m9_pitch") - sizes["fakeregfile_64x64"][0]
     boxes = [macro_box(component, sizes) for component in design["components"].values()
              if component["master"] in sizes and component["location"] is not None
              and component["master"].startswith(("fakeregfile", "fakeram"))]
