@@ -113,9 +113,11 @@ views: $(PNR)/9_final.odb $(PNR)/9_final.gds
 	  $(call place_and_route,flow/views.tcl,$(PNR)/logs/views_shift.log)
 	cp $(PNR)/9_final.gds $(BUILD_DIR)/views/unakite_lsc.gds
 
-# The feed points of the bump array follow the outline and the M9 straps.
+# The feed points of the bump array follow the outline, the completion pairs
+# and the M9 straps.
 bumps: $(PNR)/1_floorplan.odb
-	python3 scripts/power_sources.py $(PNR)/1_floorplan.def signoff/unakite_lsc.bumps.toml
+	python3 scripts/power_sources.py --settings flow/settings.tcl --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(PNR)/1_floorplan.def signoff/unakite_lsc.bumps.toml
 
 # CHECKS ON THE LAYOUT
 # CI takes the flow through global placement and the scan stitch that

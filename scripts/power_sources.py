@@ -5,17 +5,35 @@ import re
 import sys
 
 # BUMP ARRAY
-# Each net has a bump every 50 um, the two nets in a checkerboard. A bump is a
-# 16 um pad on M9, so it feeds every strap of its net under the pad, at three
-# heights, which is closer to a real pad than a single point.
-PITCH_UM = 50.0
-PAD_UM = 16.0
+# The columns are a bump pitch apart, one of them over the middle of the
+# completion pairs, and every column carries both nets. The rows lie on a
+# half-pitch grid centred on the die, VDD on the even rows and VSS on the odd
+# ones, so each net has a bump every pitch in both directions. A bump is a pad
+# on M9 that feeds every strap of its net under it, at three heights.
 POINT_OFFSETS_UM = (-6.0, 0.0, 6.0)
 LAYER = "M9"
 NETS = ("VDD", "VSS")
+PAIR_MASTER = "fakeregfile_64x64"
 
 
-def read_def(path):
+def read_settings(path):
+    values = {}
+    for name in ("bump_pitch", "bump_pad"):
+        found = re.search(rf"^set {name} ([0-9.]+)", open(path).read(), re.M)
+        if not found:
+            sys.exit(f"{path}: no {name}")
+        values[name] = float(found.group(1))
+    return values
+
+
+def read_width(lef_path, master):
+    found = re.search(rf"MACRO {master}\b.*?SIZE ([0-9.]+) BY", open(lef_path).read(), re.S)
+    if not found:
+        sys.exit(f"{lef_path}: no size of {master}")
+    return float(found.group(1))
+
+
+def read_def(path, pair_width):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -24,6 +42,11 @@ def read_def(path):
         sys.exit(f"{path}: no units, die area or special nets")
     scale = float(units.group(1))
     die_um = [int(value) / scale for value in die.groups()]
+
+    centres = [int(x) / scale + pair_width / 2 for x in
+               re.findall(rf"^\s*- \S+ {PAIR_MASTER} .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) -?\d+ \)", text, re.M)]
+    if len(centres) != 8:
+        sys.exit(f"{path}: {len(centres)} placed {PAIR_MASTER} macros, expected 8")
 
     straps = {net: [] for net in NETS}
     net = None
@@ -41,55 +64,68 @@ def read_def(path):
     for name, found in straps.items():
         if not found:
             sys.exit(f"{path}: no vertical {LAYER} straps on {name}")
-    return die_um, straps
+    return die_um, sum(centres) / len(centres), straps
 
 
-def pad_positions(low, high):
-    """Centres on a half-pitch grid, centred on the span, with every pad inside it."""
-    step = PITCH_UM / 2
-    count = int((high - low - PAD_UM) // step) + 1
+def columns(low, high, anchor, pitch, pad):
+    first = anchor - pitch * int((anchor - low - pad / 2) // pitch)
+    return [first + index * pitch for index in range(int((high - pad / 2 - first) // pitch) + 1)]
+
+
+def rows(low, high, pitch, pad):
+    step = pitch / 2
+    count = int((high - low - pad) // step) + 1
     start = low + (high - low - (count - 1) * step) / 2
     return [start + index * step for index in range(count)]
 
 
-def feed_points(die_um, net_straps, parity):
+def feed_points(column_list, row_list, net_straps, parity, pad):
     points = []
-    columns = pad_positions(die_um[0], die_um[2])
-    rows = pad_positions(die_um[1], die_um[3])
-    for column, bump_x in enumerate(columns):
-        for row, bump_y in enumerate(rows):
-            if column % 2 != parity or row % 2 != parity:
+    bumps = 0
+    for bump_x in column_list:
+        for row, bump_y in enumerate(row_list):
+            if row % 2 != parity:
                 continue
-            under = [strap for strap in net_straps if abs(strap[0] - bump_x) <= PAD_UM / 2]
+            under = [strap for strap in net_straps if abs(strap[0] - bump_x) <= pad / 2]
             if not under:
-                under = [min(net_straps, key=lambda strap: abs(strap[0] - bump_x))]
+                sys.exit(f"no strap under the bump at ({bump_x:.3f}, {bump_y:.3f})")
+            bumps += 1
             for x, low, high in under:
                 for step in POINT_OFFSETS_UM:
                     point = (x, min(max(bump_y + step, low), high))
                     if point not in points:
                         points.append(point)
-    return points
+    return bumps, points
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bump feed points of both supplies for static IR drop.")
+    parser.add_argument("--settings", required=True, help="flow settings with bump_pitch and bump_pad")
+    parser.add_argument("--lef", required=True, help=f"LEF of {PAIR_MASTER}")
     parser.add_argument("def_file")
     parser.add_argument("output")
     args = parser.parse_args()
 
-    die_um, straps = read_def(args.def_file)
+    settings = read_settings(args.settings)
+    pitch, pad = settings["bump_pitch"], settings["bump_pad"]
+    die_um, pair_centre, straps = read_def(args.def_file, read_width(args.lef, PAIR_MASTER))
+    column_list = columns(die_um[0], die_um[2], pair_centre, pitch, pad)
+    row_list = rows(die_um[1], die_um[3], pitch, pad)
     lines = [
-        "# Generated by scripts/power_sources.py (make bumps) from the floorplan's die and M9 straps.",
-        "# Make it again whenever the outline or the grid changes.",
-        f"# Bumps on a {PITCH_UM:.0f} um pitch for each net in a checkerboard of VDD and VSS, {PAD_UM:.0f} um pads on {LAYER}.",
+        "# Generated by scripts/power_sources.py (make bumps) from the floorplan's die, completion macros and M9 straps.",
+        "# Make it again whenever the outline, the macros or the grid change.",
+        f"# Bump columns {pitch:.0f} um apart from x = {column_list[0]:.3f} um, each with both nets;"
+        f" rows every {pitch / 2:.0f} um from y = {row_list[0]:.3f} um, VDD first; {pad:.0f} um pads on {LAYER}.",
         "[power.sources]",
     ]
-    for index, net in enumerate(NETS):
-        points = feed_points(die_um, straps[net], index)
-        rows = ",\n".join(f'  ["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
-        lines.append(f"{net} = [\n{rows},\n]")
+    counts = []
+    for parity, net in enumerate(NETS):
+        bumps, points = feed_points(column_list, row_list, straps[net], parity, pad)
+        counts.append(f"{bumps} {net} bumps")
+        body = ",\n".join(f'  ["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
+        lines.append(f"{net} = [\n{body},\n]")
     open(args.output, "w").write("\n".join(lines) + "\n")
-    print(f"{args.output}: {len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS straps on {LAYER}")
+    print(f"{args.output}: {' and '.join(counts)} in columns at " + ", ".join(f"{x:.3f}" for x in column_list))
 
 
 if __name__ == "__main__":
