@@ -24,8 +24,8 @@ ECO_CI_GROUPS ?= design,bench
         cts route final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
-        xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-ir-estimate eco-signoff
+        xcheck-netlist own-checks grid-estimate eco-sources eco-bench eco eco-views eco-equivalence \
+        eco-own-checks eco-signoff
 
 all: global_route
 
@@ -249,20 +249,19 @@ xcheck-netlist: $(FINAL_NETLIST) $(SIM_CELLS)
 	  status=$$?; grep XCHECK $(CHECKS)/xcheck_netlist.log | tail -20; \
 	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(CHECKS)/xcheck_netlist.log
 
-# IR ESTIMATE
-# The sign-off adds power.macro_mw to each macro's Liberty power. This
-# estimate takes the macros at the requirements' figures alone, and the cells'
-# power from the sign-off's power report of the same layout.
-POWER_REPORT ?= $(BUILD_DIR)/signoff/unakite_lsc/power/instances.tsv
+# GRID ESTIMATE
+# The flow's estimate of the static drop on a placed database, at the load
+# that the sign-off judges, to judge a grid or floorplan change before
+# routing. It is a design step, not a sign-off figure.
+GRID_DB ?= $(PNR)/5_detail_place.odb
+GRID_POWER_REPORT ?= $(wildcard $(BUILD_DIR)/signoff/unakite_lsc/power/instances.tsv)
 
-IR_DB ?= $(PNR)/9_final.odb
-
-ir-estimate: $(IR_DB)
+grid-estimate: $(GRID_DB)
 	@mkdir -p $(CHECKS)
 	for net in VDD VSS; do \
-	  NET=$$net IN_DB=$(IR_DB) POWER_REPORT=$(POWER_REPORT) BUMPS=signoff/unakite_lsc.bumps.toml \
-	    OUT=$(CHECKS)/ir_$$net.csv $(call place_and_route,scripts/ir_estimate.tcl,$(CHECKS)/ir_$$net.log) || exit 1; \
-	  echo "$$net $$(grep 'Worstcase IR drop\|Percentage drop' $(CHECKS)/ir_$$net.log | tr -s ' ' | tr '\n' ' ')"; \
+	  NET=$$net IN_DB=$(GRID_DB) BUMPS=signoff/unakite_lsc.bumps.toml POWER_REPORT=$(GRID_POWER_REPORT) OUT=$(CHECKS)/grid_$$net.csv \
+	    $(call place_and_route,flow/grid_estimate.tcl,$(CHECKS)/grid_$$net.log) || exit 1; \
+	  echo "$$net $$(grep 'Worstcase IR drop\|Percentage drop' $(CHECKS)/grid_$$net.log | tr -s ' ' | tr '\n' ' ')"; \
 	done
 
 own-checks: check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate xcheck-netlist
@@ -379,10 +378,6 @@ ECO_SIGNOFF_FAILED = $(ECO)/signoff_failed.txt
 eco-own-checks:
 	$(MAKE) -k own-checks FINAL_NETLIST=$(ECO_PNR)/eco_3_final.v FINAL_DEF=$(ECO_PNR)/eco_3_final.def \
 	  CLOCK_ARRIVALS=$(ECO_PNR)/reports/9_final_clock_arrivals.txt CHECKS=$(ECO)/checks
-
-eco-ir-estimate:
-	$(MAKE) ir-estimate IR_DB=$(ECO_PNR)/eco_3_final.odb CHECKS=$(ECO)/checks \
-	  POWER_REPORT=$(BUILD_DIR)/signoff/unakite_lsc-eco/power/instances.tsv
 
 eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
 	@rm -f $(ECO_SIGNOFF_FAILED)
