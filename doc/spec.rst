@@ -350,9 +350,9 @@ Over a macro, M1 to M4 are blocked by the macro and M8 carries power, so M6 is t
 
 - West third: completion output and write pull in the west middle. The plan put the request skid and queue in the south-west beside the scheduler pins. The placer keeps the queue in the west third between the switch sequencer and the scheduler interface, with which it shares about 1,100 nets, and a region that forced it south-west cost 41 to 443 ps of placed slack, so no region is set (run record First global route).
 - The write data and completion data pins sit in the corridor between the completion groups, bit i of both buses side by side, bits 0 to 255 facing the north-west group that stores them.
-- Completion macros: two groups of four, in the north-west and south-west quarters next to the west third. Each group is two facing pairs, the left macro MY and the right one R0, so that the pin edges face a channel of about 12 um that holds the staging and the hold cells. Each group stores 256 bits of each line. The rows between the groups stay free as a corridor for write data, decoded lines and completion data.
+- Completion macros: two groups of four, in the north-west and south-west quarters next to the west third. Each group is two facing pairs, the left macro MY and the right one R0, so that the pin edges face a channel of 8.9 um that holds the staging and the hold cells. The pair is centred under a bump column, and each group is centred on a VSS bump row (Power grid). Each group stores 256 bits of each line. The rows between the groups stay free as a corridor for write data, decoded lines and completion data.
 - East third: decoders and encoders, subchannel 0 in the north half and subchannel 1 in the south half, the paired decoder across the middle.
-- Map RAM near the AXI pins and the acceptance stage of the queue, counter RAM beside the decoders, both flush with the north edge where the ring fence leaves room.
+- Map RAM near the AXI pins and the acceptance stage of the queue, counter RAM beside the decoders, both flush with the north edge where the ring fence leaves room, each under the bump column 50 um from the pairs.
 - Ring: pins spread over about 50 um in the middle of the north and south edges, in the same bit order on both. Its wires run straight down on M5 and M7. Stage 1 flops are fenced in the rows within 15 um of the north edge and stage 2 flops within 15 um of the south edge, so the middle rows lose tracks but no sites.
 
 .. list-table::
@@ -369,11 +369,15 @@ Over a macro, M1 to M4 are blocked by the macro and M8 carries power, so M6 is t
    * - east
      - ``dfi0_*`` on the north half, ``dfi1_*`` on the south half, write and read data interleaved by device lane
 
-The power grid has M1 and M2 rails in the rows, horizontal straps on M8 and vertical straps on M9. The rails and the M4 supply stripes of the macros are horizontal, so they are stacked up to M9 at each M9 strap of their net. Each macro column gets M9 straps of both nets over it. M3 to M7 carry only these via stacks, and the routing budget counts them. The chip feeds VDD and VSS from a bump array at a 50 um pitch onto M9, which sign-off takes as the power sources. For static IR drop each 64x64 macro draws 2.0 mW and each 256x32 macro 0.8 mW.
+The power grid has M1 and M2 rails in the rows, horizontal straps on M8 and vertical straps on M9. The rails and the M4 supply stripes of the macros are horizontal, so they are stacked up to M9 at each M9 strap of their net. M3 to M7 carry only these via stacks, and the routing budget counts them. For static IR drop each 64x64 macro draws 2.0 mW and each 256x32 macro 0.8 mW. The sign-off adds these figures to each macro's Liberty power at the workload's activity, so it judges a 64x64 macro at 6.5 mW and a 256x32 macro at 3.1 mW, and the grid is designed for that load.
+
+The chip feeds VDD and VSS from a bump array onto M9, which sign-off takes as the power sources. Each net has a bump every 50 um in both directions. The columns are 50 um apart and each carries both nets. The rows are 25 um apart, centred on the die, with VDD and VSS alternating and VDD on the outer rows. A bump is a 16 um pad. One column stands over the middle of the completion pairs, so in the frozen outline the columns are at x = 15.956, 65.956 and 115.956 um, the VDD rows at y = 18.8, 68.8, 118.8, 168.8 and 218.8 um and the VSS rows at y = 43.8, 93.8, 143.8 and 193.8 um, which gives 15 VDD and 12 VSS bumps over the block. The integration notes give this as what the chip must provide.
 
 The first global route reports overflow by layer, M6 above all, and no floorplan is accepted without it. The router holds back 0.25 of M2 and M3 and 0.15 of M4 to M7, so that the obstructions (stacks, macros, rails) and the reserve together take about a quarter of each layer.
 
-The M8 straps are 0.08 um wide, one a net every 0.54 um (in every other row), centred mid-row so that the rail stacks on either side keep the M8 and V8 spacing. The macros cut them, so the macro columns are fed along their M9 straps, and the straps are dense to carry that current sideways. The M9 straps are 2.2 um wide, one a net every 6.48 um, which leaves the 1.0 um that wires of the core's height need between them. The sign-off adds ``power.macro_mw`` to each macro's Liberty power, so it judges a 64x64 macro at 6.47 mW; ``make ir-estimate`` gives the drop with the macros at 2.0 and 0.8 mW.
+A completion macro draws about 9 mA at the sign-off's load from a footprint of 8.4 um by 28 um, some 40 times the current density of the logic, and the grid is shaped around the macros. The macros cut the M8 straps, so a macro is fed along the M9 straps over it, and current that has to move sideways to a bump through the M8 straps drops tens of millivolts. Each macro therefore stands under a bump column of both nets. The pair is centred on the column, on the gap between two M9 straps, so that each macro has two whole straps of each net over its stripes, and the two straps nearest the channel, one of each net, lie under the bumps. Each group of four macros is centred on a VSS row, with a VDD row over each of its two rows of macros. The stacks from the macros' stripes to M9 take up to eight cuts, since the macros draw their current through the few places where a stripe crosses a strap of its net. The RAMs stand under the columns 50 um to either side, on the same strap pattern.
+
+The M9 straps are 1.16 um wide, one a net every 4.32 um, which leaves the 1.0 um that wires of the core's height need between them. The M8 straps are 0.08 um wide, one a net every 0.54 um (in every other row), centred mid-row so that the rail stacks on either side keep the M8 and V8 spacing. ``make grid-estimate`` gives the flow's estimate of the drop on a placed database at the sign-off's load, and the run record Static drop at the completion macros gives how the drop of the earlier grid accrued and what changed.
 
 DFT
 ---
