@@ -8,7 +8,7 @@ Unakite-LSC is the lockstep controller of one DDR5-6400 channel. It takes 64-byt
 
 Each subchannel has ten x4 devices. In independent mode a subchannel corrects one failed device per line. When the error count of a device reaches ``THRESHOLD``, the block stops picking for that rank, lets its commands drain, marks the rank in the failed-device map and pairs the two subchannels for it. In paired mode the mapped device is decoded as an erasure, so a second failed device is still corrected. Data already stored is converted to the paired code by a background copy while traffic goes on.
 
-The block is built flat as one level, ``unakite_lsc``, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C). It has about 50,000 cells and ten SRAM macros. The clock is the DRAM clock at 1:4, so a DFI cycle carries eight beats of a subchannel. The home agent is on the west edge, the DFI data buses on the east edge, the scheduler link on the south edge and the AXI4-Lite slave on the north edge. The mesh's 576-bit data ring crosses the block north to south through two pipeline stages that are part of our netlist. What each port does is given in Unakite-LSC Interface, and this note does not repeat it.
+The block is built flat as one level, ``unakite_lsc``, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C). It synthesizes to 84,762 standard cells and has ten SRAM macros. The requirements estimated about 50,000 cells, and the count by unit is under Main sizes and margins (Cell count). The clock is the DRAM clock at 1:4, so a DFI cycle carries eight beats of a subchannel. The home agent is on the west edge, the DFI data buses on the east edge, the scheduler link on the south edge and the AXI4-Lite slave on the north edge. The mesh's 576-bit data ring crosses the block north to south through two pipeline stages that are part of our netlist. What each port does is given in Unakite-LSC Interface, and this note does not repeat it.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ Poison
 Units
 -----
 
-Each unit is one module in a file of its name, with the prefix ``lsc_``. Sizes are at ``QUEUE_DEPTH`` = 24, the sizing parameter (24 to 48 allowed), chosen after the first synthesis as the depth nearest 50,000 cells (see the run record First synthesis and queue depth). The cell column is from the synthesis at depth 24, and the estimate that it replaces is under Main sizes and margins. The top level's own 6,976 cells are buffers and inverters that synthesis left between the units.
+Each unit is one module in a file of its name, with the prefix ``lsc_``. Sizes are at ``QUEUE_DEPTH`` = 24, the sizing parameter (24 to 48 allowed). The first synthesis took 24, the smallest depth allowed, because even that depth came out far above 50,000 cells (run record First synthesis and queue depth). Cells and registers by unit are under Main sizes and margins (Cell count).
 
 .. list-table::
    :header-rows: 1
@@ -97,51 +97,39 @@ Each unit is one module in a file of its name, with the prefix ``lsc_``. Sizes a
    * - unit
      - function
      - main state
-     - cells (first synthesis)
    * - ``lsc_req_queue``
      - conversion queue: header skid, map look-up, insertion, one-cycle pick with credit check, merge and credit update
      - 24 entries (two kept for the copy), age matrix, buddy matrix, same-line bits, credit counters, reservation
-     - 11,534
    * - ``lsc_sched_if``
      - command registers, credit return, read and write notices, read-return order, DFI read input registers
      - slot table (id to tag, buddy slot, mode, erased device), read-return FIFO a subchannel
-     - 9,240
    * - ``lsc_wr_path``
      - write notice delay, write-data pull, staging, copy-data mux, both encoders, DFI write registers
      - notice delay line, two staged lines, response register
-     - 15,579
    * - ``lsc_dec_ind`` (x2)
      - RS(10,8) decoder, four codewords a cycle, one a subchannel
      - two pipeline stages
-     - 7,419 (both)
    * - ``lsc_dec_pair``
      - RS(20,16) erasure-and-error decoder, one line a cycle
      - four pipeline stages
-     - 13,562
    * - ``lsc_cpl_buf``
      - completion order, slot allocation, bypass for the oldest line, completion skid
      - 64 slots of tag and state in flops, line data in eight 64x64 macros, two staged lines
-     - 11,712
    * - ``lsc_err_count``
      - error events, coalescing, counter update, threshold compare, lost-event count
      - 4-entry event buffer, counter RAM
-     - 3,584
    * - ``lsc_switch_seq``
      - stop, drain, map update, background copy, poison log
      - pending ranks, outstanding commands a rank, copy position, second failed devices
-     - 1,968
    * - ``lsc_regs``
      - AXI4-Lite slave on ``axi_clk``, registers in the core domain
      - configuration, interrupt status and enables
-     - 698
    * - ``lsc_ring_stage`` (x2)
      - one mesh ring pipeline stage, 576 data bits and valid, no reset
      - 577 flops
-     - 1,733 (both)
    * - wrappers
      - ``lsc_ram_2p64x64``, ``lsc_ram_sp256x32``, ``lsc_clock_gate``, ``lsc_reset_sync``
      - none
-     - counted in their units (reset synchronizers 6)
 
 SRAMs, clock gates and synchronizers are only instantiated through these wrappers. A register group with an enable of more than about 8 bits is gated through ``lsc_clock_gate``, and small control flops use plain enables.
 
@@ -378,7 +366,7 @@ The M8 straps are 0.08 um wide, one a net every 0.54 um (in every other row), ce
 DFT
 ---
 
-Eight scan chains of about 2,000 flops each, balanced within one flop, are shifted at 100 MHz. Flops are swapped to ``SDFH`` after the floorplan and stitched by location after the first global placement. ``SDFH`` has only a QN output, so the chains invert, and the scan shift simulation expects that. A chain that changes clock gets a lockup latch. Each chain reaches its ``scan_out`` port through an AND gate with ``scan_en``, so that the port is low in function mode, as the RTL ties it, and carries no flop without reset. The reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from ``scan_en``. The macros are not scanned.
+Eight scan chains, balanced within one flop, are shifted at 100 MHz. They hold 2,325 to 2,326 flops each, every register but the four synchronizer flops (Sign-off run 4, b143e62). Flops are swapped to ``SDFH`` after the floorplan and stitched by location after the first global placement. ``SDFH`` has only a QN output, so the chains invert, and the scan shift simulation expects that. A chain that changes clock gets a lockup latch. Each chain reaches its ``scan_out`` port through an AND gate with ``scan_en``, so that the port is low in function mode, as the RTL ties it, and carries no flop without reset. The reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from ``scan_en``. The macros are not scanned.
 
 ECO
 ---
@@ -467,10 +455,114 @@ The coverage and mutant checks of sign-off run on these runs, mutants from the f
 Main sizes and margins
 ----------------------
 
+Cell count
+~~~~~~~~~~
+
+The block synthesizes to 84,762 standard cells, 18,609 of them registers, besides the ten macros. The requirements estimated about 50,000 cells, and the plan's budget under Cell budget gave 58,500 at depth 32, hold cells included. The locked ceiling is 100,000. The sign-off's size check read the same 84,762 cells in Sign-off run 4 (b143e62).
+
+The table is from ``make synth`` at commit 2d99a71, whose RTL, synthesis script, settings and constraints are those of b143e62. Synthesis writes the netlist as one flat module, but every cell keeps the instance path of its unit as a prefix of its name (``u_queue.``), so cells are counted by that prefix. The encoders sit inside ``u_write`` without a prefix of their own and are counted there. Cells with no unit prefix were placed at the top level by synthesis. The last column counts the inverters whose input is a register output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - cells
+     - registers
+     - inverters on register outputs
+   * - ``u_queue``
+     - ``lsc_req_queue``
+     - 12,623
+     - 2,316
+     - 1,350
+   * - ``u_sched``
+     - ``lsc_sched_if``
+     - 9,298
+     - 2,998
+     - 898
+   * - ``u_write``
+     - ``lsc_wr_path`` with both encoders
+     - 15,499
+     - 2,718
+     - 1,374
+   * - ``u_dec0``
+     - ``lsc_dec_ind``
+     - 3,669
+     - 1,183
+     - 138
+   * - ``u_dec1``
+     - ``lsc_dec_ind``
+     - 3,791
+     - 1,183
+     - 164
+   * - ``u_decp``
+     - ``lsc_dec_pair``
+     - 13,233
+     - 2,560
+     - 1,369
+   * - ``u_completion``
+     - ``lsc_cpl_buf``
+     - 11,746 and 8 macros
+     - 3,389
+     - 2,792
+   * - ``u_errors``
+     - ``lsc_err_count``
+     - 3,566 and 1 macro
+     - 349
+     - 246
+   * - ``u_switch``
+     - ``lsc_switch_seq``
+     - 1,934 and 1 macro
+     - 528
+     - 185
+   * - ``u_regs``
+     - ``lsc_regs``
+     - 697
+     - 227
+     - 12
+   * - ``u_ring_north``
+     - ``lsc_ring_stage``
+     - 578
+     - 577
+     - 0
+   * - ``u_ring_south``
+     - ``lsc_ring_stage``
+     - 1,155
+     - 577
+     - 577
+   * - ``u_core_reset``, ``u_axi_reset``
+     - ``lsc_reset_sync``
+     - 6 each
+     - 2 each
+     - 2 each
+   * - no unit prefix
+     - top level
+     - 6,961
+     - 0
+     - 3,146
+   * - total
+     -
+     - 84,762 and 10 macros
+     - 18,609
+     - 12,255
+
+The count exceeds the estimate for these reasons:
+
+- Synthesis may use only ``DFFHQN`` flops, which have a QN output alone, and every register keeps its polarity so that the netlist pairs register by register with the RTL. 12,255 inverters sit directly on register outputs, most of them to restore the polarity, and 1,838 of them drive output ports from the top level. The estimate counted none.
+- The kit has only two-input XOR gates, so the check trees of the encoders and the syndrome trees of the paired decoder are built of XOR2, XNOR2 and full-adder cells, 6,343 of them in ``u_write`` and 3,896 in ``u_decp``. ``u_write`` is 4,599 cells over its estimate and ``u_decp`` 1,233.
+- In ``u_completion`` 2,574 of the 3,389 registers are the staged, bypass, output and skid lines, against 2,600 registers estimated for the whole unit. Its 2,100 estimated hold cells are added in layout and are not part of this count.
+- ``u_queue`` keeps the age and buddy matrices and the one-hot readiness of the restructured pick loop in registers, which cost about 4,000 cells over the straightforward loop at depth 32 (Pick loop restructuring). The estimate at depth 24 is about 7,500 cells.
+- ``u_sched`` keeps a read-return FIFO of 64 entries a subchannel, one entry a slot, because nothing in the link bounds the outstanding read notices. The two FIFOs take 768 flops.
+- ``u_errors`` compares 40 events a cycle with the four buffer entries and allocates them by a parallel prefix count, which takes 3,217 cells besides its registers, against 1,000 gates estimated.
+- In ``u_ring_south`` 577 inverters restore the polarity between the two ring stages, whose 1,154 flops match the 1,150 estimated.
+- The cells with no unit prefix are 3,424 inverters, 666 XOR2 and XNOR2 cells, 396 full adders and 2,475 other cells that synthesis merged across unit borders.
+
+``u_dec0`` and ``u_dec1`` together are 140 cells under their estimate, ``u_switch`` holds 528 registers against the 250 estimated, and ``u_regs`` is 1,003 cells under its estimate.
+
 Cell budget
 ~~~~~~~~~~~
 
-The table splits the first estimate of the architecture plan by unit. It is a pre-synthesis estimate, and the first synthesis replaces it in the Units table.
+The table splits the first estimate of the architecture plan by unit, before synthesis. It is kept to compare with the count above.
 
 .. list-table::
    :header-rows: 1
@@ -536,12 +628,12 @@ The table splits the first estimate of the architecture plan by unit. It is a pr
      - 2,500
      - 58,500
 
-The codecs dominate the gates because their XOR trees are wide. The hold cells sit on the macro inputs. At about 280 cells an entry, the queue depth moves the total by about 2,200 cells at depth 24 and 4,500 at depth 48. By this estimate even depth 24 stays above 50,000 cells, so the first synthesis decides the depth (24 to 48) that comes nearest 50,000, and runs/ records the decision.
+The codecs dominate the gates because their XOR trees are wide. The hold cells sit on the macro inputs. At about 280 cells an entry, the queue depth moves the total by about 2,200 cells at depth 24 and 4,500 at depth 48. By this estimate even depth 24 stays above 50,000 cells, so the first synthesis was to decide the depth (24 to 48) that comes nearest 50,000. It took depth 24 (run record First synthesis and queue depth).
 
 Core area
 ~~~~~~~~~
 
-The area follows from the same estimate, and it stands for the outline until the first synthesis gives the real area.
+The plan's area followed from the same estimate. Synthesis gives 15,335 um2 with the macros (``make synth`` at 2d99a71), and the outline under Floorplan was derived from the synthesized area at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +667,7 @@ The area follows from the same estimate, and it stands for the outline until the
      -
      - 12,980
 
-At 50% utilization the core is about 26,000 um2, which at 1.5:1 gives about 132 um by 197 um. We round this to 130 by 195 um until synthesis gives the real area. The 195 um height holds 722 rows of 0.27 um.
+At 50% utilization the estimate gave a core of about 26,000 um2, about 132 um by 197 um at 1.5:1, which the plan rounded to 130 by 195 um.
 
 Pins
 ~~~~
