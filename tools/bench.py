@@ -13,6 +13,10 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--library", action="append", default=[], help="cell and macro models")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--runs", help="file of plusargs entries, one a line, in place of the design's list")
+    parser.add_argument("--add-file", action="append", default=[], help="source compiled after the bench")
+    parser.add_argument("--add-top", action="append", default=[], help="top module besides the bench")
+    parser.add_argument("--prefix-plusarg", help="passes +NAME=LOG_DIR/RUN to each run, for files that it writes")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -20,18 +24,25 @@ def main():
     os.makedirs(args.log_dir, exist_ok=True)
     file_list = os.path.join(args.log_dir, "bench.f")
     with open(file_list, "w") as out:
-        for path in design["files"] + bench["files"]:
+        for path in design["files"] + bench["files"] + args.add_file:
             out.write(path + "\n")
 
     period = design["clocks"][0]["period_ns"]
+    entries = bench["plusargs"]
+    if args.runs:
+        entries = [line.strip() for line in open(args.runs) if line.strip() and not line.startswith("#")]
     passed, failed = 0, 0
-    for entry in bench["plusargs"]:
+    for entry in entries:
         words = entry.split()
         name = ",".join(word.lstrip("+") for word in words)
-        log = os.path.join(args.log_dir, name.replace("=", "_").replace(",", "_") + ".log")
+        stem = os.path.join(args.log_dir, name.replace("=", "_").replace(",", "_"))
+        log = stem + ".log"
         command = ["poppy", "sim", "-f", file_list, "--top", bench["top"], "--seed", "1"]
+        command += [word for top in args.add_top for word in ("--top", top)]
         command += [word for library in args.library for word in ("-v", library)]
         command += words + [f"+period_ns={period}"]
+        if args.prefix_plusarg:
+            command.append(f"+{args.prefix_plusarg}={stem}")
         with open(log, "w") as out:
             try:
                 status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)

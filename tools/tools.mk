@@ -18,6 +18,12 @@ simulate = poppy sim -f $(1) $(addprefix -v ,$(SIM_LIBRARIES)) --timescale 1ns/1
 # $(call run_bench,LOG_DIR)
 run_bench = python3 tools/bench.py --log-dir $(1) $(addprefix --library ,$(SIM_LIBRARIES))
 
+# The top bench with another top module beside it, once for each entry of a
+# run list. Each run gets +PLUSARG=LOG_DIR/RUN for the files that it writes.
+# $(call run_bench_beside,DESIGN_JSON,RUN_LIST,LOG_DIR,LIBRARIES,FILE,TOP,PLUSARG)
+run_bench_beside = python3 tools/bench.py --design $(1) --runs $(2) --log-dir $(3) $(addprefix --library ,$(4)) \
+  --add-file $(5) --add-top $(6) --prefix-plusarg $(7)
+
 # EQUIVALENCE
 # $(call prove_equal,NETLIST,SYNTHESIS_DIR,WORK_DIR[,DESIGN_JSON])
 prove_equal = python3 tools/eqcheck/run_job.py --netlist $(1) --synth $(2) --work $(3) --threads $(THREADS) \
