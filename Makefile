@@ -25,7 +25,7 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-ir-estimate eco-signoff
+        eco-own-checks eco-ir-estimate eco-signoff trace-compare eco-trace-compare
 
 all: global_route
 
@@ -387,6 +387,29 @@ eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco-own-checks || echo own-checks >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
+
+# TRACE COMPARISON, outside CI
+# The RTL's trace of every pick and credit return against the reference
+# model's, written in the same simulation by a trace module that is a second
+# top beside the bench, so the bench's own build stays as it is. A run that
+# fails is reported by the comparison, which reads every log.
+TRACE = $(BUILD_DIR)/trace
+TRACE_MODULE = tests/trace/lsc_pick_trace.sv
+ECO_SIM_LIBRARIES = $(subst tb/models/,$(ECO_SOURCES)/tb/models/,$(SIM_LIBRARIES))
+
+# $(call trace_runs,DESIGN_JSON,RUN_LIST,LOG_DIR,LIBRARIES)
+define trace_runs
+	rm -rf $(3)
+	$(call run_bench_beside,$(1),$(2),$(3),$(4),$(TRACE_MODULE),lsc_pick_trace,pick_trace) || true
+endef
+
+trace-compare:
+	$(call trace_runs,design.json,tests/trace/runs.txt,$(TRACE)/base,$(SIM_LIBRARIES))
+	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label base $(TRACE)/base
+
+eco-trace-compare: $(ECO_SOURCES)/design.json
+	$(call trace_runs,$(ECO_SOURCES)/design.json,tests/trace/eco_runs.txt,$(TRACE)/eco,$(ECO_SIM_LIBRARIES))
+	python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label ECO $(TRACE)/eco
 
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
