@@ -25,7 +25,8 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-ir-estimate eco-signoff trace-compare eco-trace-compare
+        eco-own-checks eco-ir-estimate eco-signoff trace-compare eco-trace-compare trace-compare-fault \
+        eco-trace-compare-fault
 
 all: global_route
 
@@ -410,6 +411,29 @@ trace-compare:
 eco-trace-compare: $(ECO_SOURCES)/design.json
 	$(call trace_runs,$(ECO_SOURCES)/design.json,tests/trace/eco_runs.txt,$(TRACE)/eco,$(ECO_SIM_LIBRARIES))
 	python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label ECO $(TRACE)/eco
+
+# Each revision with a planted fault in the queue, which the comparison must
+# find as a difference of the traces, not only as a failed run.
+TRACE_BASE_FAULT = tests/cases/trace/credit_return_lost.patch
+TRACE_ECO_FAULT = tests/cases/trace/eco_second_credit_ignored.patch
+
+trace-compare-fault:
+	python3 eco/sources.py --out $(TRACE)/base_fault/src $(TRACE_BASE_FAULT)
+	$(call trace_runs,$(TRACE)/base_fault/src/design.json,tests/trace/runs.txt,$(TRACE)/base_fault/runs,\
+	  $(subst tb/models/,$(TRACE)/base_fault/src/tb/models/,$(SIM_LIBRARIES)))
+	! python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "base with a fault" \
+	  $(TRACE)/base_fault/runs > $(TRACE)/base_fault/compare.log
+	@grep -A2 "traces differ" $(TRACE)/base_fault/compare.log
+	@tail -1 $(TRACE)/base_fault/compare.log
+
+eco-trace-compare-fault:
+	python3 eco/sources.py --out $(TRACE)/eco_fault/src $(ECO_PATCHES) $(TRACE_ECO_FAULT)
+	$(call trace_runs,$(TRACE)/eco_fault/src/design.json,tests/trace/eco_runs.txt,$(TRACE)/eco_fault/runs,\
+	  $(subst tb/models/,$(TRACE)/eco_fault/src/tb/models/,$(SIM_LIBRARIES)))
+	! python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label "ECO with a fault" \
+	  $(TRACE)/eco_fault/runs > $(TRACE)/eco_fault/compare.log
+	@grep -A2 "traces differ" $(TRACE)/eco_fault/compare.log
+	@tail -1 $(TRACE)/eco_fault/compare.log
 
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
