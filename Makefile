@@ -26,7 +26,7 @@ ECO_CI_GROUPS ?= design,bench
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
         eco-own-checks eco-ir-estimate eco-signoff trace-compare eco-trace-compare trace-compare-fault \
-        eco-trace-compare-fault
+        eco-trace-compare-fault trace-compare-before
 
 all: global_route
 
@@ -411,6 +411,19 @@ trace-compare:
 eco-trace-compare: $(ECO_SOURCES)/design.json
 	$(call trace_runs,$(ECO_SOURCES)/design.json,tests/trace/eco_runs.txt,$(TRACE)/eco,$(ECO_SIM_LIBRARIES))
 	python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label ECO $(TRACE)/eco
+
+# The straightforward pick loop from before the restructuring (commit
+# 280ff57), in a copy of the sources with only the queue taken back.
+PICK_LOOP_BEFORE = 280ff57
+
+trace-compare-before:
+	@mkdir -p $(TRACE)/before
+	git diff HEAD $(PICK_LOOP_BEFORE) -- rtl/lsc_req_queue.sv > $(TRACE)/before/queue.patch
+	test -s $(TRACE)/before/queue.patch
+	python3 eco/sources.py --out $(TRACE)/before/src $(TRACE)/before/queue.patch
+	$(call trace_runs,$(TRACE)/before/src/design.json,tests/trace/runs.txt,$(TRACE)/before/runs,\
+	  $(subst tb/models/,$(TRACE)/before/src/tb/models/,$(SIM_LIBRARIES)))
+	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "before the restructuring" $(TRACE)/before/runs
 
 # Each revision with a planted fault in the queue, which the comparison must
 # find as a difference of the traces, not only as a failed run.

@@ -12,8 +12,11 @@ module lsc_pick_trace;
   // FORMAT
   function automatic string pick_text(longint cycle, string ids, string form, bit [1:0] sub, bit copy, bit write,
                                       int rank, int bank, int row, int col, bit half, int device);
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
     return $sformatf("%0d pick %s %s sub %b copy %0b %s r%0d b%0d row %0d col %0d h%0b dev %0d", cycle, ids, form, sub,
-                     copy, write ? "write" : "read", rank, bank, row, col, half, device);
+                     copy, kind, rank, bank, row, col, half, device);
   endfunction
 
   function automatic string counters_text(bit [1:0] returned, int credit0, int credit1);
@@ -35,16 +38,15 @@ module lsc_pick_trace;
 
   // RTL SIDE
   // The command at the scheduler ports in cycle M is the pick of M - 1. The
-  // buddy's slot, the device and the credit counter are not at the ports, so
-  // they are taken from the queue in the pick cycle. Slots are named by the
-  // request's acceptance number, as the model numbers its lines.
+  // buddy's slot and the device are not at the ports, so they are taken from
+  // the queue in the pick cycle, and the credit counters in M. Slots are
+  // named by the request's acceptance number, as the model numbers its lines.
   int          slot_request [0:63];
   int          accepted_requests;
   int          waiting_requests [$];
   bit [1:0]    credit_port [0:1];   // port credits of M - 1 and M - 2
   logic [5:0]  buddy_slot;
   logic [4:0]  pick_device;
-  logic [5:0]  credit_after [0:1];
   bit          model_was_on;
 
   function automatic string slot_name(logic [5:0] slot);
@@ -71,7 +73,8 @@ module lsc_pick_trace;
       id = s ? tb_unakite_lsc.dut.sch1_cmd_id : tb_unakite_lsc.dut.sch0_cmd_id;
       paired = s ? tb_unakite_lsc.dut.sch1_cmd_paired : tb_unakite_lsc.dut.sch0_cmd_paired;
       bc8 = s ? tb_unakite_lsc.dut.sch1_cmd_bc8 : tb_unakite_lsc.dut.sch0_cmd_bc8;
-      form = !paired ? "ind" : (bc8 ? "lone" : "merged");
+      form = "ind";
+      if (paired) form = bc8 ? "lone" : "merged";
       ids = slot_name(id);
       if (paired && !bc8) ids = {ids, "/", slot_name(buddy_slot)};
       line = pick_text(cycle - 1, ids, form, valid, id >= 62,
@@ -87,7 +90,8 @@ module lsc_pick_trace;
     // cycles are left out of both traces.
     if (model_was_on && model_on && (line != "" || credit_port[1] != 2'b00)) begin
       if (line == "") line = $sformatf("%0d", cycle - 1);
-      $fdisplay(rtl_file, "%s %s", line, counters_text(credit_port[1], credit_after[0], credit_after[1]));
+      $fdisplay(rtl_file, "%s %s", line, counters_text(credit_port[1], tb_unakite_lsc.dut.u_queue.credit_count[0],
+                                                     tb_unakite_lsc.dut.u_queue.credit_count[1]));
     end
 
     // requests accepted and inserted, in order
@@ -106,8 +110,6 @@ module lsc_pick_trace;
     credit_port[0] = {tb_unakite_lsc.dut.sch1_credit === 1'b1, tb_unakite_lsc.dut.sch0_credit === 1'b1};
     buddy_slot = tb_unakite_lsc.dut.u_queue.pick_buddy_id;
     pick_device = tb_unakite_lsc.dut.u_queue.pick_device;
-    credit_after[0] = tb_unakite_lsc.dut.u_queue.credit_next[0];
-    credit_after[1] = tb_unakite_lsc.dut.u_queue.credit_next[1];
     model_was_on = model_on;
   endtask
 
