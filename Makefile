@@ -26,7 +26,7 @@ ECO_CI_GROUPS ?= design,bench
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
         eco-own-checks eco-ir-estimate eco-signoff trace-compare eco-trace-compare trace-compare-fault \
-        eco-trace-compare-fault trace-compare-before
+        eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before
 
 all: global_route
 
@@ -424,6 +424,44 @@ trace-compare-before:
 	$(call trace_runs,$(TRACE)/before/src/design.json,tests/trace/runs.txt,$(TRACE)/before/runs,\
 	  $(subst tb/models/,$(TRACE)/before/src/tb/models/,$(SIM_LIBRARIES)))
 	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "before the restructuring" $(TRACE)/before/runs
+
+# The same comparison in Verilator, which sign-off runs the bench in. It is
+# built once for each revision, in about three minutes at 4 threads.
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+VERILATOR_TRACE_FLAGS = --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal --prefix Vtrace
+design_sources = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' $(1))
+
+# $(call verilate_trace,DESIGN_JSON,LIBRARIES,BUILD_DIR)
+define verilate_trace
+	rm -rf $(3) && mkdir -p $(3)
+	verilator $(VERILATOR_TRACE_FLAGS) --Mdir $(3) $(call design_sources,$(1)) $(TRACE_MODULE) \
+	  $(addprefix -v ,$(2)) > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
+endef
+
+# $(call run_verilated,BINARY,RUN_LIST,LOG_DIR)
+define run_verilated
+	rm -rf $(3) && mkdir -p $(3)
+	grep -v '^#' $(2) | while read -r entry; do \
+	  test -n "$$entry" || continue; \
+	  stem=$(3)/$$(echo "$$entry" | sed 's/^+//; s/ +/_/g; s/=/_/g'); \
+	  timeout 600 $(1) $$entry +period_ns=$(BENCH_PERIOD_NS) +pick_trace=$$stem +verilator+quiet > $$stem.log 2>&1; \
+	  echo "$$entry: $$(tail -1 $$stem.log)"; \
+	done
+endef
+
+$(TRACE)/verilator/base/Vtrace: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/models/*.v) $(TRACE_MODULE)
+	$(call verilate_trace,design.json,$(SIM_LIBRARIES),$(dir $@))
+
+$(TRACE)/verilator/eco/Vtrace: $(ECO_SOURCES)/design.json $(TRACE_MODULE)
+	$(call verilate_trace,$(ECO_SOURCES)/design.json,$(ECO_SIM_LIBRARIES),$(dir $@))
+
+trace-compare-verilator: $(TRACE)/verilator/base/Vtrace
+	$(call run_verilated,$<,tests/trace/runs.txt,$(TRACE)/verilator/base_runs)
+	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "base, Verilator" $(TRACE)/verilator/base_runs
+
+eco-trace-compare-verilator: $(TRACE)/verilator/eco/Vtrace
+	$(call run_verilated,$<,tests/trace/eco_runs.txt,$(TRACE)/verilator/eco_runs)
+	python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label "ECO, Verilator" $(TRACE)/verilator/eco_runs
 
 # Each revision with a planted fault in the queue, which the comparison must
 # find as a difference of the traces, not only as a failed run.
