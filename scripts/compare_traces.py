@@ -25,7 +25,8 @@ def check_run(log_dir, entry):
     if not os.path.exists(stem + ".log"):
         problems.append(f"no log {stem}.log")
     else:
-        log = [line.strip() for line in read_lines(stem + ".log") if line.strip()]
+        # Verilator ends a run with report lines of its own, which begin with "- ".
+        log = [line.strip() for line in read_lines(stem + ".log") if line.strip() and not line.startswith("- ")]
         if not log or log[-1] != "BENCH PASS" or "BENCH FAIL" in log:
             problems.append(f"the run did not end with BENCH PASS (last line: {log[-1] if log else 'none'})")
 
