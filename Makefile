@@ -445,7 +445,7 @@ define run_verilated
 	  test -n "$$entry" || continue; \
 	  stem=$(3)/$$(echo "$$entry" | sed 's/^+//; s/ +/_/g; s/=/_/g'); \
 	  timeout 600 $(1) $$entry +period_ns=$(BENCH_PERIOD_NS) +pick_trace=$$stem +verilator+quiet > $$stem.log 2>&1; \
-	  echo "$$entry: $$(tail -1 $$stem.log)"; \
+	  echo "$$entry: $$(grep -m1 "^BENCH" $$stem.log)"; \
 	done
 endef
 
