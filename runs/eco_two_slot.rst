@@ -85,3 +85,79 @@ What was not done
 
 - The ECO moved no cell, but 76 fill cells were split to make room, and the fill of the base is not kept cell for cell.
 - The names of the two removed gates come from the base's synthesis, so the frozen table lists them by name and must follow a new base.
+
+Trace comparison against the reference model
+--------------------------------------------
+
+The RTL's trace of every pick and credit return is compared with the revision's reference model in the same simulation, as for the base (Pick loop restructuring, Trace comparison against the reference model), by ``make eco-trace-compare`` on the patched copy that ``make eco-sources`` writes. The revision's model takes two credits on each subchannel for a merged pair, so its counters in the trace follow the revision's rules. The run list is the revision's bench, ``lone_paired`` being part of ``merged`` here, with seven more seeds of ``random``. The RTL, model and bench are those of commit 2d99a71 with the patches of ``eco/``, and the trace module and the comparison are those of commit e7dfa6a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trace lines
+     - picks
+     - result
+   * - ``workload``
+     - 4,175
+     - 4,107
+     - identical
+   * - ``merged``
+     - 5,300
+     - 3,533
+     - identical
+   * - ``latency``
+     - 112
+     - 48
+     - identical
+   * - ``switch``
+     - 7,320
+     - 6,363
+     - identical
+   * - ``copy_stress``
+     - 752
+     - 347
+     - identical
+   * - ``flips``
+     - 980
+     - 454
+     - identical
+   * - ``resets``
+     - 2,090
+     - 1,874
+     - identical
+   * - ``writes``
+     - 3,114
+     - 2,580
+     - identical
+   * - ``credits``
+     - 3,501
+     - 2,573
+     - identical
+   * - ``two_slot``
+     - 1,807
+     - 815
+     - identical
+   * - ``regs``
+     - 538
+     - 364
+     - identical
+   * - ``random``, seeds 1 to 8
+     - 13,750
+     - 10,880
+     - identical
+   * - total, 19 runs
+     - 43,439
+     - 33,938
+     - identical
+
+Run ``two_slot`` takes a counter to 63 and, like ``flips``, makes copy writes wait for their second credit, so both ends of the counter and the copy's merged write are in the traces.
+
+The planted fault (``make eco-trace-compare-fault``, ``tests/cases/trace/eco_second_credit_ignored.patch``, applied after the patches of ``eco/``) lets an oldest entry that merges go with two credits on subchannel 0 but only one on subchannel 1. The traces differ in 4 of the 19 runs (``switch``, ``two_slot`` and ``random`` seeds 1 and 2), each time first at such a merged pick. In ``two_slot`` the model picks nothing in that cycle and then takes two credits for the command that it sees::
+
+    model: 983 return 01 credits 0 -1
+    rtl:   983 pick 141/140 merged sub 11 copy 0 read r0 b20 row 56 col 114 h0 dev 16 return 01 credits 1 0
+
+The faulty queue takes only one credit on each subchannel for such a pair, so the RTL's counters stay one above the model's. In ``switch``, where the model predicts no pick, it is a copy write, and the model's counters read 3 and -1 against the RTL's 4 and 0. The bench failed the same four runs one cycle after the difference, with ``merged pick with 1 credits on subchannel 1``, ``command at the scheduler port where the model picks none`` or the scheduler's ``command on subchannel 1 beyond the 9 queue slots returned as credits``, and the other 15 runs never gave the fault a pick with one credit on subchannel 1 and two on subchannel 0, so they passed both.
+
+In Verilator (``make eco-trace-compare-verilator``, commit 69f9edb) all 19 runs pass with the same 43,439 lines, and both traces of every run are identical to the simulator's file for file. The planted fault was run in the simulator only.

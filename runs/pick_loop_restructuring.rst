@@ -52,4 +52,90 @@ The unit bench (``tests/unit/lsc_req_queue_tb.sv``) drives random requests over 
 - Depths 24 and 48 (seeds 3 and 8) and Verilator (seeds 2, 7, 11, 23): identical.
 - The comparison was seen to fail: a version whose paired oldest entry does not reserve subchannel 1 differs from cycle 386 of seed 3. The bench's own checks do not catch that fault, so the reservation rule rests on the trace comparison and on the top-level bench's reference model.
 
-Not run: the comparison against the reference model of the top-level bench is part of that bench, not of this record.
+The unit bench compares the RTL with itself. The comparison against the reference model of the top-level bench, for the restructured loop, for the straightforward loop and for the ECO revision, is now run as well and is recorded in the next section.
+
+Trace comparison against the reference model
+--------------------------------------------
+
+The top-level bench is now run with a trace module beside it as a second top (``make trace-compare``, outside CI). The bench and its build are unchanged. For every cycle with a pick or a credit return, the module writes one line for the RTL and one for the reference model of the same simulation, with the cycle, the requests by acceptance number (copy lines by their slots 62 and 63), the form (independent, merged, lone paired), the subchannels, the copy flag, read or write, the address and half, the device of a paired pick, the credit returns counted in that cycle and both credit counters after it::
+
+    1051 pick 4 lone sub 11 copy 0 write r1 b23 row 15 col 37 h0 dev 14 return 11 credits 4 4
+
+The RTL's line takes the command from the scheduler ports one cycle later. The buddy's slot and the device are taken from the queue's pick outputs and the counters from the queue's registers, by hierarchical reference. Slots are translated to acceptance numbers from the insertions, in acceptance order. The model's line comes from the model's own pick. The two files of a run must be identical, and a run fails on any difference, on an empty or missing trace, or on a log whose last line is not ``BENCH PASS``.
+
+In the cycle-exact runs the model predicts every pick itself. In the transaction-level runs (``switch``, ``copy_stress``, ``flips``, and the copies at the ends of ``credits`` and ``resets``) it predicts no pick, so its line is its own account of the command that it saw: the queued requests that left, the device it holds for them, the copy position and its credit counters. There the comparison holds these, but not the cycle of the pick. The model takes credits for the commands that it sees at the ports, so a pick that it did not predict still shows in its counters. Cycles in which the bench has the model off (a core reset and the RAM clear) are left out of both traces.
+
+All runs of the bench are compared except ``two_slot``, which only the ECO revision has, with seven more seeds of ``random``. They take about a minute in the simulator. The RTL, model and bench are those of commit 2d99a71, with the trace module and the comparison of commit e7dfa6a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trace lines
+     - picks
+     - result
+   * - ``workload``
+     - 4,175
+     - 4,107
+     - identical
+   * - ``merged``
+     - 1,773
+     - 1,757
+     - identical
+   * - ``lone_paired``
+     - 1,817
+     - 1,785
+     - identical
+   * - ``latency``
+     - 112
+     - 48
+     - identical
+   * - ``switch``
+     - 7,136
+     - 6,561
+     - identical
+   * - ``copy_stress``
+     - 655
+     - 347
+     - identical
+   * - ``flips``
+     - 851
+     - 454
+     - identical
+   * - ``resets``
+     - 2,058
+     - 1,874
+     - identical
+   * - ``writes``
+     - 3,026
+     - 2,580
+     - identical
+   * - ``credits``
+     - 3,342
+     - 2,515
+     - identical
+   * - ``regs``
+     - 407
+     - 365
+     - identical
+   * - ``random``, seeds 1 to 8
+     - 13,866
+     - 11,018
+     - identical
+   * - total, 19 runs
+     - 39,218
+     - 33,411
+     - identical
+
+The straightforward loop of commit 280ff57, put back into a copy of the same sources (``make trace-compare-before``), gives the same 39,218 lines, identical to the model's in all 19 runs, and its RTL traces are identical to those of the restructured loop file by file. So the model's trace now matches bit for bit before and after the restructuring.
+
+We planted a fault to see the comparison fail (``make trace-compare-fault``, ``tests/cases/trace/credit_return_lost.patch``). The queue then loses a credit return that comes in a cycle in which it picks on the same subchannel. The traces differ in 18 of the 19 runs, each time first at the credit counter of such a pick, and the target passes only when the traces differ. In ``merged``::
+
+    model: 1051 pick 4 lone sub 11 copy 0 write r1 b23 row 15 col 37 h0 dev 14 return 11 credits 4 4
+    rtl:   1051 pick 4 lone sub 11 copy 0 write r1 b23 row 15 col 37 h0 dev 14 return 11 credits 3 3
+
+The bench failed the same 18 runs, from 3 cycles (``random`` seed 7) to 1,646 cycles (``copy_stress``) after the first difference, when the short counter first changed a pick. Where the lost return was the only credit, the counter wraps to 63 (``flips``: ``credits 63 0`` against ``0 0``). Run ``latency`` never gets a return in a pick cycle, and passes both.
+
+In Verilator (``make trace-compare-verilator``, a build of about three minutes at 4 threads, then 15 s of runs) all 19 runs pass with the same 39,218 lines, and both traces of every run are identical to the simulator's file for file. The first Verilator run failed all 19 runs, because the comparison took Verilator's closing report line for the last line of the log. The comparison now skips those lines (commit 69f9edb), and the Verilator figures are from that commit.
+
+Not checked: the cycle of a pick during a switch or a copy, as said above, and the cycles of a core reset and the RAM clear. The simulator prints its note on the queue's insertion vector in every run (Tools, Simulation). Two runs of the whole list gave the same counts.
