@@ -138,4 +138,4 @@ The bench failed the same 18 runs, from 3 cycles (``random`` seed 7) to 1,646 cy
 
 In Verilator (``make trace-compare-verilator``, a build of about three minutes at 4 threads, then 15 s of runs) all 19 runs pass with the same 39,218 lines, and both traces of every run are identical to the simulator's file for file. The first Verilator run failed all 19 runs, because the comparison took Verilator's closing report line for the last line of the log. The comparison now skips those lines (commit 69f9edb), and the Verilator figures are from that commit.
 
-Not checked: the cycle of a pick during a switch or a copy, as said above, and the cycles of a core reset and the RAM clear. The simulator prints its note on the queue's insertion vector in every run (Tools, Simulation). Two runs of the whole list gave the same counts.
+Not checked: the cycle of a pick during a switch or a copy, as said above, and the cycles of a core reset and the RAM clear. The simulator prints its note on the queue's insertion vector in every run (Tools, Simulation). Each of the three runs of the whole list gave the same counts.
