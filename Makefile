@@ -25,7 +25,8 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks grid-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-signoff
+        eco-own-checks eco-signoff trace-compare eco-trace-compare trace-compare-fault \
+        eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before
 
 all: global_route
 
@@ -384,6 +385,103 @@ eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco-own-checks || echo own-checks >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
+
+# TRACE COMPARISON, outside CI
+# The RTL's trace of every pick and credit return against the reference
+# model's, written in the same simulation by a trace module that is a second
+# top beside the bench, so the bench's own build stays as it is. A run that
+# fails is reported by the comparison, which reads every log.
+TRACE = $(BUILD_DIR)/trace
+TRACE_MODULE = tests/trace/lsc_pick_trace.sv
+ECO_SIM_LIBRARIES = $(subst tb/models/,$(ECO_SOURCES)/tb/models/,$(SIM_LIBRARIES))
+
+# $(call trace_runs,DESIGN_JSON,RUN_LIST,LOG_DIR,LIBRARIES)
+define trace_runs
+	rm -rf $(3)
+	$(call run_bench_beside,$(1),$(2),$(3),$(4),$(TRACE_MODULE),lsc_pick_trace,pick_trace) || true
+endef
+
+trace-compare:
+	$(call trace_runs,design.json,tests/trace/runs.txt,$(TRACE)/base,$(SIM_LIBRARIES))
+	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label base $(TRACE)/base
+
+eco-trace-compare: $(ECO_SOURCES)/design.json
+	$(call trace_runs,$(ECO_SOURCES)/design.json,tests/trace/eco_runs.txt,$(TRACE)/eco,$(ECO_SIM_LIBRARIES))
+	python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label ECO $(TRACE)/eco
+
+# The straightforward pick loop from before the restructuring (commit
+# 280ff57), in a copy of the sources with only the queue taken back.
+PICK_LOOP_BEFORE = 280ff57
+
+trace-compare-before:
+	@mkdir -p $(TRACE)/before
+	git diff HEAD $(PICK_LOOP_BEFORE) -- rtl/lsc_req_queue.sv > $(TRACE)/before/queue.patch
+	test -s $(TRACE)/before/queue.patch
+	python3 eco/sources.py --out $(TRACE)/before/src $(TRACE)/before/queue.patch
+	$(call trace_runs,$(TRACE)/before/src/design.json,tests/trace/runs.txt,$(TRACE)/before/runs,\
+	  $(subst tb/models/,$(TRACE)/before/src/tb/models/,$(SIM_LIBRARIES)))
+	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "before the restructuring" $(TRACE)/before/runs
+
+# The same comparison in Verilator, which sign-off runs the bench in. It is
+# built once for each revision, in about three minutes at 4 threads.
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+VERILATOR_TRACE_FLAGS = --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal --prefix Vtrace
+design_sources = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' $(1))
+
+# $(call verilate_trace,DESIGN_JSON,LIBRARIES,BUILD_DIR)
+define verilate_trace
+	rm -rf $(3) && mkdir -p $(3)
+	verilator $(VERILATOR_TRACE_FLAGS) --Mdir $(3) $(call design_sources,$(1)) $(TRACE_MODULE) \
+	  $(addprefix -v ,$(2)) > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
+endef
+
+# $(call run_verilated,BINARY,RUN_LIST,LOG_DIR)
+define run_verilated
+	rm -rf $(3) && mkdir -p $(3)
+	grep -v '^#' $(2) | while read -r entry; do \
+	  test -n "$$entry" || continue; \
+	  stem=$(3)/$$(echo "$$entry" | sed 's/^+//; s/ +/_/g; s/=/_/g'); \
+	  timeout 600 $(1) $$entry +period_ns=$(BENCH_PERIOD_NS) +pick_trace=$$stem +verilator+quiet > $$stem.log 2>&1; \
+	  echo "$$entry: $$(grep -m1 "^BENCH" $$stem.log)"; \
+	done
+endef
+
+$(TRACE)/verilator/base/Vtrace: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/models/*.v) $(TRACE_MODULE)
+	$(call verilate_trace,design.json,$(SIM_LIBRARIES),$(dir $@))
+
+$(TRACE)/verilator/eco/Vtrace: $(ECO_SOURCES)/design.json $(TRACE_MODULE)
+	$(call verilate_trace,$(ECO_SOURCES)/design.json,$(ECO_SIM_LIBRARIES),$(dir $@))
+
+trace-compare-verilator: $(TRACE)/verilator/base/Vtrace
+	$(call run_verilated,$<,tests/trace/runs.txt,$(TRACE)/verilator/base_runs)
+	python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "base, Verilator" $(TRACE)/verilator/base_runs
+
+eco-trace-compare-verilator: $(TRACE)/verilator/eco/Vtrace
+	$(call run_verilated,$<,tests/trace/eco_runs.txt,$(TRACE)/verilator/eco_runs)
+	python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label "ECO, Verilator" $(TRACE)/verilator/eco_runs
+
+# Each revision with a planted fault in the queue, which the comparison must
+# find as a difference of the traces, not only as a failed run.
+TRACE_BASE_FAULT = tests/cases/trace/credit_return_lost.patch
+TRACE_ECO_FAULT = tests/cases/trace/eco_second_credit_ignored.patch
+
+trace-compare-fault:
+	python3 eco/sources.py --out $(TRACE)/base_fault/src $(TRACE_BASE_FAULT)
+	$(call trace_runs,$(TRACE)/base_fault/src/design.json,tests/trace/runs.txt,$(TRACE)/base_fault/runs,\
+	  $(subst tb/models/,$(TRACE)/base_fault/src/tb/models/,$(SIM_LIBRARIES)))
+	! python3 scripts/compare_traces.py --runs tests/trace/runs.txt --label "base with a fault" \
+	  $(TRACE)/base_fault/runs > $(TRACE)/base_fault/compare.log
+	@grep -A2 "traces differ" $(TRACE)/base_fault/compare.log
+	@tail -1 $(TRACE)/base_fault/compare.log
+
+eco-trace-compare-fault:
+	python3 eco/sources.py --out $(TRACE)/eco_fault/src $(ECO_PATCHES) $(TRACE_ECO_FAULT)
+	$(call trace_runs,$(TRACE)/eco_fault/src/design.json,tests/trace/eco_runs.txt,$(TRACE)/eco_fault/runs,\
+	  $(subst tb/models/,$(TRACE)/eco_fault/src/tb/models/,$(SIM_LIBRARIES)))
+	! python3 scripts/compare_traces.py --runs tests/trace/eco_runs.txt --label "ECO with a fault" \
+	  $(TRACE)/eco_fault/runs > $(TRACE)/eco_fault/compare.log
+	@grep -A2 "traces differ" $(TRACE)/eco_fault/compare.log
+	@tail -1 $(TRACE)/eco_fault/compare.log
 
 # EACH CHECK FAILS ON A BAD INPUT
 check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
