@@ -25,7 +25,7 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-ir-estimate eco-signoff
+        eco-own-checks eco-ir-estimate eco-signoff views-readback eco-views-readback views-readback-selftest
 
 all: global_route
 
@@ -112,6 +112,40 @@ views: $(PNR)/9_final.odb $(PNR)/9_final.gds
 	CORNER=typical MODE=shift IN_DB=$(PNR)/9_final.odb OUT_DB=$(BUILD_DIR)/views/unakite_lsc \
 	  $(call place_and_route,flow/views.tcl,$(PNR)/logs/views_shift.log)
 	cp $(PNR)/9_final.gds $(BUILD_DIR)/views/unakite_lsc.gds
+
+# READ-BACK OF THE VIEWS
+# Each view is read in a fresh session of a reader other than the router
+# that wrote it, as the chip's flow reads it: the LEF with the kit's
+# technology LEF in OpenROAD, each Liberty view alone in OpenSTA, the netlist
+# with each SPEF and SDC in OpenSTA, and the GDS in KLayout. Nothing is
+# rebuilt first, so READBACK_VIEWS can name any folder of views.
+READBACK_VIEWS ?= $(BUILD_DIR)/views
+READBACK_DIR ?= $(BUILD_DIR)/readback/views
+
+views-readback:
+	python3 scripts/views_readback.py --views $(READBACK_VIEWS) --platform $(PLATFORM_DIR) \
+	  --work $(READBACK_DIR) --jobs $(THREADS)
+
+# The bad views are the good ones with a truncated slow Liberty view and a
+# LEF without subchannel 1's read data pins.
+READBACK_CASE = $(BUILD_DIR)/readback/case
+
+views-readback-selftest:
+	rm -rf $(READBACK_CASE) && mkdir -p $(READBACK_CASE)/views
+	for file in $(abspath $(READBACK_VIEWS))/unakite_lsc*; do ln -s $$file $(READBACK_CASE)/views/; done
+	rm $(READBACK_CASE)/views/unakite_lsc.lef $(READBACK_CASE)/views/unakite_lsc_slow.lib
+	sed -f tests/cases/views/lef_without_pins.sed $(READBACK_VIEWS)/unakite_lsc.lef > $(READBACK_CASE)/views/unakite_lsc.lef
+	sed -f tests/cases/views/liberty_truncated.sed $(READBACK_VIEWS)/unakite_lsc_slow.lib \
+	  > $(READBACK_CASE)/views/unakite_lsc_slow.lib
+	python3 scripts/views_readback.py --views $(READBACK_CASE)/views --platform $(PLATFORM_DIR) \
+	  --work $(READBACK_CASE)/readback --jobs $(THREADS) > $(READBACK_CASE)/readback.log; test $$? -eq 1
+	grep "^FAIL" $(READBACK_CASE)/readback.log
+	grep -q "^FAIL liberty_slow: log line .*syntax error" $(READBACK_CASE)/readback.log
+	grep -q "^FAIL liberty_slow: the session did not reach its end" $(READBACK_CASE)/readback.log
+	grep -q "^FAIL liberty_typical: 320 Liberty ports are not LEF pins: dfi1_rddata\[0\]" $(READBACK_CASE)/readback.log
+	grep -q "^FAIL netlist_slow_func: 320 netlist ports are not LEF pins" $(READBACK_CASE)/readback.log
+	grep -q "^READBACK FAIL" $(READBACK_CASE)/readback.log
+	@echo "the read-back failed on the bad views"
 
 # The feed points of the bump array follow the outline and the M9 straps.
 bumps: $(PNR)/1_floorplan.odb
@@ -357,6 +391,9 @@ eco-views: $(ECO_PNR)/eco_3_final.odb $(ECO_PNR)/eco_3_final.gds
 	  $(call place_and_route,flow/views.tcl,$(ECO_PNR)/views_shift.log)
 	cp $(ECO_PNR)/eco_3_final.gds $(ECO)/views/unakite_lsc.gds
 
+eco-views-readback:
+	$(MAKE) views-readback READBACK_VIEWS=$(ECO)/views READBACK_DIR=$(ECO)/readback
+
 # The synthesis of the revision's RTL gives the equivalence check its hints
 # and sign-off its reference netlist.
 $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc
@@ -384,6 +421,7 @@ eco-ir-estimate:
 
 eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
 	@rm -f $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco-views-readback || echo views-readback >> $(ECO_SIGNOFF_FAILED)
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco-own-checks || echo own-checks >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
@@ -450,7 +488,7 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 
 # SIGN-OFF
 check-tools:
-	@for command in $(TOOL_COMMANDS) signoff openroad verilator yosys klayout; do \
+	@for command in $(TOOL_COMMANDS) signoff openroad sta verilator yosys klayout; do \
 	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
 
@@ -484,10 +522,12 @@ SIGNOFF_FLAGS ?= -j 4
 signoff: final
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
+	$(MAKE) views-readback || echo views-readback >> $(SIGNOFF_FAILED)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) -k own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH) $(PNR) $(BUILD_DIR)/equivalence $(BUILD_DIR)/views $(XCHECK) $(CHECKS) $(BUILD_DIR)/sim
+	rm -rf $(STAMPS) $(SYNTH) $(PNR) $(BUILD_DIR)/equivalence $(BUILD_DIR)/views $(BUILD_DIR)/readback $(XCHECK) \
+	  $(CHECKS) $(BUILD_DIR)/sim
