@@ -3,6 +3,26 @@ Integration notes
 
 Unakite-LSC is placed once for each DDR5 channel, between the home agent's request queue and the channel's command scheduler, on the path of the mesh's data ring. It is one hard block with no levels inside. These notes list what the chip around it must provide and what it gets. The ports are specified in Unakite-LSC Interface, and the sizes and budgets of the block in the specification (Main sizes and margins).
 
+The block is delivered in two revisions, one for each revision of the scheduler. They have the same outline, pins, clock tree and port budgets, and differ only in the credit rules of the scheduler link. The revision of the block must match the revision of the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - scheduler
+     - layout
+     - sign-off
+   * - base
+     - holds a merged BL16 pair in one queue slot a subchannel
+     - routed layout of commit b143e62
+     - Sign-off run 4, ``SIGNOFF OPEN``
+   * - ECO
+     - holds a merged pair in two queue slots a subchannel
+     - the routed base changed by the ECO (150 cells added, none moved), commit e16668b
+     - ECO sign-off run 2, ``SIGNOFF OPEN``
+
+Neither revision is signed off. What stays open is listed under What is not signed off.
+
 Clocks
 ------
 
@@ -24,15 +44,15 @@ The two clocks are related, and the block times the paths between them as ordina
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized inside the block in two stages on their own clocks. Each can be asserted alone, and what the block does then is given in Unakite-LSC Interface (Clocks and resets).
+``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized inside the block in two stages on their own clocks. Each can be asserted alone, and what the block does then is given in Unakite-LSC Interface (Clocks and resets). A core reset must last at least 4 ``clk`` cycles. The rules are the same in both revisions.
 
 The block restarts its credit counters at zero, so its neighbours on the core side must be reset with it:
 
-- The request and completion ports of the home agent and the scheduler link are reset with ``rst_n`` on both sides.
-- The scheduler returns its queue slots as credits after reset, and its first credit comes at least 16 cycles after its own reset ends.
+- The home agent's request and completion ports and the scheduler link are reset with ``rst_n`` on both sides.
+- The scheduler returns its queue slots as credits after reset, and its first credit pulse comes at least 16 cycles after its own reset ends.
 - The reset releases of the scheduler and the block differ by less than 14 cycles.
 
-With these the first credit reaches the block after its counters have left reset. A core reset also clears the failed-device map, so software must write back the map words of paired ranks before traffic reaches them.
+With these the first credit reaches the block after its counters have left reset. Issue notices and DFI read data for ids that are not in the block's slot table are ignored, which covers commands in flight at the reset. After a core reset ``req_ready`` stays low until the map and counter RAMs are cleared, 256 cycles after the reset ends. A core reset also clears the failed-device map, so software must write back the map words of paired ranks before traffic reaches them. An AXI reset alone leaves the core running and ends only the AXI transfer in progress.
 
 Scheduler link
 --------------
@@ -44,7 +64,29 @@ The scheduler serves the two subchannels of the channel. For a paired command it
 
 The scheduler must not reorder two commands to one line, and DRAM returns read data on each subchannel in command order. The first DFI data cycle of a read comes at least 4 cycles after its notice, and a write notice comes exactly ``WR_LEAD`` cycles (8 to 15) before the first DFI data cycle of the write.
 
-The current scheduler holds a merged BL16 pair in one queue slot a subchannel. Its next revision holds it in two, and the block is delivered in both revisions. The ECO revision picks a merged pair only with two credits on each subchannel and takes two. The revision of the block must match the revision of the scheduler.
+The block holds one credit counter a subchannel (6 bits, zero at reset), so the scheduler must never hold more than 63 credits with it. A credit pulse in cycle c can be used by a pick in cycle c + 1. The revisions count credits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - base: credits needed and consumed
+     - ECO: credits needed and consumed
+     - ECO: credits returned
+   * - independent line
+     - one on its subchannel
+     - one on its subchannel
+     - one
+   * - lone paired line (BC8)
+     - one on each subchannel
+     - one on each subchannel
+     - one on each subchannel
+   * - merged paired pair (BL16), copy writes included
+     - one on each subchannel
+     - two on each subchannel
+     - two on each subchannel, one pulse a cycle, once the pair has issued
+
+In the ECO revision a paired entry whose buddy is ready to merge is not picked with fewer than two credits on each subchannel, neither as a pair nor as a lone line. The copy's write is always merged, so it waits for two credits too. In the base revision the scheduler returns one credit for each command on each subchannel that the command used.
 
 Home agent
 ----------
@@ -66,25 +108,221 @@ Power
 
 We assume that the chip feeds VDD and VSS from a bump array at a 50 um pitch onto the M9 straps of the block, and the block is signed off with those feed points. The block keeps its static IR drop within 3% of the supply on each rail (about 19 mV at 0.63 V), measured from the feed points. Because the drops of the levels add, this 3% is our share of the chip limit, and the grid above M9 has to be budgeted with it. The SRAM macros are counted at 2.0 mW for each 64x64 and 0.8 mW for each 256x32.
 
-Views delivered
----------------
+Pins
+----
 
-The Makefile builds the following views for the base revision and for the ECO revision. None has been built yet.
+The outline is 158.112 x 237.600 um. Signal pins stand on the edges, split between two layers on each edge. The supplies are the M9 straps, 2.2 um wide and running the height of the block, one a net every 6.48 um (25 of VDD and 24 of VSS). The abstract blocks every layer from M1 to M9 over the whole outline, so the chip routes no wire across the block and reaches the supplies only at the straps.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - edge
+     - ports
+     - layers
+     - pins
+   * - north
+     - ``ring_in_*``, ``axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``irq``, ``scan_*``, ``test_mode``
+     - M5, M7
+     - 706
+   * - south
+     - ``ring_out_*``, ``sch0_*``, ``sch1_*``
+     - M5, M7
+     - 693
+   * - west
+     - ``req_*``, ``wd_*``, ``cpl_*``
+     - M4, M6
+     - 1,090
+   * - east
+     - ``dfi0_*`` on the north half, ``dfi1_*`` on the south half
+     - M4, M6
+     - 1,284
+
+The pin counts are those of the LEF abstract of both revisions (3,773 signal pins), as the read-back of the views reports them.
+
+Hand-off views
+--------------
+
+``make views`` and ``make eco-views`` write the views of a revision into one folder, each from the final layout of that revision. Every file of a revision comes from the same layout and the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - contents
-   * - GDS
-     - the routed block with the macros merged in
-   * - LEF
-     - abstract with signal pins, power pins and blockages
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
-     - the routed gate-level netlist
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the block for the ``func`` and ``shift`` modes
+     - base
+     - ECO
+   * - ``unakite_lsc.gds``
+     - the routed block with the cells merged in; the macros are empty cells named after their LEF
+     - b143e62, final layout, Sign-off run 4
+     - e16668b, ECO layout, ECO sign-off run 2
+   * - ``unakite_lsc.lef``
+     - abstract with signal pins, supply straps and obstructions
+     - b143e62, final layout, Sign-off run 4
+     - e16668b, ECO layout, ECO sign-off run 2
+   * - ``unakite_lsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the block in ``func`` mode, one corner a file
+     - b143e62, final layout, Sign-off run 4
+     - e16668b, ECO layout, ECO sign-off run 2
+   * - ``unakite_lsc.v``
+     - the routed gate-level netlist without fill and tap cells
+     - b143e62, final layout, Sign-off run 4
+     - e16668b, ECO layout, ECO sign-off run 2
+   * - ``unakite_lsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics extracted from the routed block
+     - b143e62, final layout, Sign-off run 4
+     - e16668b, ECO layout, ECO sign-off run 2
+   * - ``unakite_lsc_func.sdc``, ``unakite_lsc_shift.sdc``
+     - constraints of the block by mode, with the port budgets resolved against its registers
+     - b143e62, final layout, Sign-off run 4
+     - e16668b, ECO layout, ECO sign-off run 2
+
+The layouts will be replaced by the signed-off ones, and this table with them.
+
+Each Liberty view is written in a session that has only its own corner's cell libraries loaded, besides the macros' typical views. With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip level. The views are written from the ``func`` constraints without their driving cells, so the chip's own drivers are not counted twice. The SDC views keep the block's driving cell (``BUFx4_ASAP7_75t_R``) and its 5 fF output load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - supply, temperature
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+
+The sign-off times both modes at all three corners, and the targets are setup at SS and hold at FF. The SRAM macros have a typical view only, which stands in at every corner, so the figures of macro paths are estimates. ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``, ``axi_clk``
+     - held
+     - views
+   * - ``func``
+     - 1.25 ns, 2.5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - Liberty, ``unakite_lsc_func.sdc``
+   * - ``shift``
+     - 10 ns, 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``unakite_lsc_shift.sdc``
+
+The Liberty views model ``func`` mode only. Scan shift at the chip level is timed with the netlist, the SPEF and the shift SDC.
+
+``make views-readback`` (``make eco-views-readback`` for the ECO revision) reads every view back in fresh sessions of open tools, as the chip's flow reads them, and writes a short summary. It fails on a missing file, an error in any session, a warning that names a view, a port that the LEF, the Liberty views and the netlist do not all have, a driver with loads and no parasitics, negative slack in the SDC views, or a clock-to-output that is not ordered fast, typical, slow. ``make views-readback READBACK_VIEWS=folder`` reads another folder of views.
+
+Clock latency and port timing
+-----------------------------
+
+The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views (b143e62), with a 20 ps transition at every input and 5 fF on every output. The ECO views differ from them by at most 1.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS
+     - insertion at TT
+     - insertion at FF
+   * - ``clk``
+     - 235.9 to 295.5 ps
+     - 181.1 to 224.4 ps
+     - 149.3 to 184.0 ps
+   * - ``axi_clk``
+     - 274.6 to 291.2 ps
+     - 202.0 to 214.5 ps
+     - 158.9 to 168.8 ps
+
+The lower figure is the shortest path, which the timer uses in setup, and the higher the longest, used in hold.
+
+Port timing is given at the pins, against the rising edge at the block's clock pin, so it includes the insertion. A setup time below zero means that the data may arrive after the clock edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock, budget
+     - SS setup, hold
+     - FF setup, hold
+   * - ``req_valid``
+     - ``clk``, 500 ps
+     - 216.6, 156.2 ps
+     - 93.7, 110.0 ps
+   * - ``sch0_rd_issue``
+     - ``clk``, 450 ps
+     - -46.4, 139.1 ps
+     - -57.6, 105.9 ps
+   * - ``dfi0_rddata[0]``
+     - ``clk``, 625 ps
+     - 1.7, 110.6 ps
+     - -37.2, 92.4 ps
+   * - ``ring_in_valid``
+     - ``clk``, 600 ps
+     - -29.2, 130.3 ps
+     - -42.7, 107.7 ps
+   * - ``axi_awvalid``
+     - ``axi_clk``, 1000 ps
+     - -69.7, 165.1 ps
+     - -55.2, 108.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock, budget
+     - SS clock-to-output, late and early
+     - FF clock-to-output, late and early
+   * - ``cpl_valid``
+     - ``clk``, 500 ps
+     - 540.7, 502.9 ps
+     - 294.7, 280.3 ps
+   * - ``sch0_cmd_valid``
+     - ``clk``, 450 ps
+     - 549.3, 502.7 ps
+     - 303.7, 286.3 ps
+   * - ``dfi0_wrdata[0]``
+     - ``clk``, 625 ps
+     - 510.6, 488.1 ps
+     - 279.9, 268.7 ps
+   * - ``ring_out_valid``
+     - ``clk``, 600 ps
+     - 423.9, 402.0 ps
+     - 242.5, 233.9 ps
+   * - ``axi_rdata[0]``
+     - ``axi_clk``, 1000 ps
+     - 429.2, 407.4 ps
+     - 233.8, 225.5 ps
+
+With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 52 ps of hold slack and 347 ps of setup slack at every corner, in both revisions.
+
+Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads more setup slack on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at SS, read-back
+     - hold at FF, read-back
+     - setup at SS and hold at FF, sign-off
+   * - base
+     - +30.6 ps
+     - +8.2 ps
+     - +43.7 and +7.8 ps (Sign-off run 4)
+   * - ECO
+     - +27.5 ps
+     - +8.6 ps
+     - +43.7 and +8.3 ps (ECO sign-off run 1)
+
+What is not signed off
+----------------------
+
+Both revisions ended ``SIGNOFF OPEN``, with these items open:
+
+- The static IR drop on VSS, in both revisions. The sign-off adds its macro power to each macro's Liberty power, so it judges a 64x64 macro at 6.47 mW and a 256x32 macro at 3.09 mW, where the requirements give 2.0 and 0.8 mW. At that power VSS drops 7.67% (53.7 mV at a completion macro) against the 3% limit. With the requirements' macro power, ``make ir-estimate`` on the same layouts reads 2.53% on VSS and 1.27% on VDD. VDD is within 3% in the sign-off as well.
+- In the ECO revision, 21 of the 18,640 registers that the sign-off's equivalence check compares are left undecided by its prover (syndrome registers of the paired decoder and DFI write data of the encoders). The project's own proof (``make eco-equivalence``) finds the ECO netlist equivalent to the patched RTL, and the sign-off's check of the netlist against that RTL passes.
