@@ -25,7 +25,7 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-ir-estimate eco-signoff
+        eco-own-checks eco-ir-estimate eco-signoff pick-loop-path eco-pick-loop-path
 
 all: global_route
 
@@ -265,6 +265,21 @@ ir-estimate: $(IR_DB)
 
 own-checks: check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate xcheck-netlist
 
+# PICK LOOP ON THE ROUTED LAYOUT
+# Worst path between the queue's pick and credit registers at SS in function
+# mode, on the extracted wires that are written beside the database.
+# $(call pick_loop_path,DATABASE,REPORT_DIR)
+define pick_loop_path
+	@mkdir -p $(2)
+	IN_DB=$(1) REPORT=$(2)/pick_loop_path.rpt \
+	  $(call place_and_route,scripts/pick_loop_path.tcl,$(2)/pick_loop_path.log) \
+	  || { tail -20 $(2)/pick_loop_path.log; exit 1; }
+	@sed '/^Startpoint/,$$d' $(2)/pick_loop_path.rpt
+endef
+
+pick-loop-path: $(PNR)/9_final.odb
+	$(call pick_loop_path,$<,$(CHECKS))
+
 # MURPHI MODELS, outside CI
 MODELS = $(wildcard model/murphi/*.m)
 
@@ -366,6 +381,9 @@ $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/sett
 
 eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
 	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
+
+eco-pick-loop-path: $(ECO_PNR)/eco_3_final.odb
+	$(call pick_loop_path,$<,$(ECO)/checks)
 
 # ECO SIGN-OFF
 # The revision's own sign-off configuration, with the locked limits and the
