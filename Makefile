@@ -464,6 +464,9 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	! GDS_DIR=$(CHECKS)/gds_case IN_DEF=$(PNR)/4_scan_stitch.def OUT_GDS=$(CHECKS)/gds_case/unrouted.gds \
 	  klayout -zz -r flow/gds.py > $(CHECKS)/gds_case.log 2>&1
 	grep -q "ERROR the DEF's nets name no via" $(CHECKS)/gds_case.log
+	IN_DB=$(PNR)/4_scan_stitch.odb $(call place_and_route,tests/cases/pick_loop/bad_timing.tcl,$(CHECKS)/pick_loop_case.log)
+	grep -q "FAULT FOUND parasitics: .* drivers of the path have no parasitics" $(CHECKS)/pick_loop_case.log
+	grep -q "FAULT FOUND path: pick loop: no timed path" $(CHECKS)/pick_loop_case.log
 	@echo "every check failed on its bad input"
 
 # SIGN-OFF
