@@ -91,7 +91,13 @@ $(PNR)/9_final.png: $(PNR)/9_final.odb flow/route_image.py
 	IN_DEF=$(PNR)/9_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r flow/route_image.py > $(PNR)/logs/image.log 2>&1 || { tail -20 $(PNR)/logs/image.log; exit 1; }
 
-final: $(PNR)/9_final.gds $(PNR)/9_final.png
+# The same layout without the supply nets, horizontal layers beside vertical
+$(PNR)/9_final_signals.png: $(PNR)/9_final.odb flow/route_image.py
+	IN_DEF=$(PNR)/9_final.def IMAGE=$@ SIGNALS=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/route_image.py > $(PNR)/logs/image_signals.log 2>&1 \
+	  || { tail -20 $(PNR)/logs/image_signals.log; exit 1; }
+
+final: $(PNR)/9_final.gds $(PNR)/9_final.png $(PNR)/9_final_signals.png
 
 PICTURE_DEF ?= $(PNR)/9_final.def
 
