@@ -27,7 +27,8 @@ ECO_CI_GROUPS ?= design,bench
         xcheck-netlist own-checks grid-estimate eco-sources eco-bench eco eco-views eco-equivalence \
         eco-own-checks eco-signoff trace-compare eco-trace-compare trace-compare-fault \
         eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before \
-        views-readback eco-views-readback views-readback-selftest
+        views-readback eco-views-readback views-readback-selftest \
+        pick-loop-path eco-pick-loop-path
 
 all: global_route
 
@@ -93,7 +94,13 @@ $(PNR)/9_final.png: $(PNR)/9_final.odb flow/route_image.py
 	IN_DEF=$(PNR)/9_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r flow/route_image.py > $(PNR)/logs/image.log 2>&1 || { tail -20 $(PNR)/logs/image.log; exit 1; }
 
-final: $(PNR)/9_final.gds $(PNR)/9_final.png
+# The same layout without the supply nets, horizontal layers beside vertical
+$(PNR)/9_final_signals.png: $(PNR)/9_final.odb flow/route_image.py
+	IN_DEF=$(PNR)/9_final.def IMAGE=$@ SIGNALS=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/route_image.py > $(PNR)/logs/image_signals.log 2>&1 \
+	  || { tail -20 $(PNR)/logs/image_signals.log; exit 1; }
+
+final: $(PNR)/9_final.gds $(PNR)/9_final.png $(PNR)/9_final_signals.png
 
 PICTURE_DEF ?= $(PNR)/9_final.def
 
@@ -302,6 +309,21 @@ grid-estimate: $(GRID_DB)
 
 own-checks: check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate xcheck-netlist
 
+# PICK LOOP ON THE ROUTED LAYOUT
+# Worst path between the queue's pick and credit registers at SS in function
+# mode, on the extracted wires that are written beside the database.
+# $(call pick_loop_path,DATABASE,REPORT_DIR)
+define pick_loop_path
+	@mkdir -p $(2)
+	IN_DB=$(1) REPORT=$(2)/pick_loop_path.rpt \
+	  $(call place_and_route,scripts/pick_loop_path.tcl,$(2)/pick_loop_path.log) \
+	  || { tail -20 $(2)/pick_loop_path.log; exit 1; }
+	@sed '/^Startpoint/,$$d' $(2)/pick_loop_path.rpt
+endef
+
+pick-loop-path: $(PNR)/9_final.odb
+	$(call pick_loop_path,$<,$(CHECKS))
+
 # MURPHI MODELS, outside CI
 MODELS = $(wildcard model/murphi/*.m)
 
@@ -406,6 +428,9 @@ $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/sett
 
 eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
 	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
+
+eco-pick-loop-path: $(ECO_PNR)/eco_3_final.odb
+	$(call pick_loop_path,$<,$(ECO)/checks)
 
 # ECO SIGN-OFF
 # The revision's own sign-off configuration, with the locked limits and the
@@ -580,6 +605,9 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	! GDS_DIR=$(CHECKS)/gds_case IN_DEF=$(PNR)/4_scan_stitch.def OUT_GDS=$(CHECKS)/gds_case/unrouted.gds \
 	  klayout -zz -r flow/gds.py > $(CHECKS)/gds_case.log 2>&1
 	grep -q "ERROR the DEF's nets name no via" $(CHECKS)/gds_case.log
+	IN_DB=$(PNR)/4_scan_stitch.odb $(call place_and_route,tests/cases/pick_loop/bad_timing.tcl,$(CHECKS)/pick_loop_case.log)
+	grep -q "FAULT FOUND parasitics: .* drivers of the path have no parasitics" $(CHECKS)/pick_loop_case.log
+	grep -q "FAULT FOUND path: pick loop: no timed path" $(CHECKS)/pick_loop_case.log
 	@echo "every check failed on its bad input"
 
 # SIGN-OFF
