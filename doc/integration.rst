@@ -106,12 +106,30 @@ Both subchannels' DFI data buses are on the east edge, subchannel 0 on the north
 Power
 -----
 
-We assume that the chip feeds VDD and VSS from a bump array at a 50 um pitch onto the M9 straps of the block, and the block is signed off with those feed points. The block keeps its static IR drop within 3% of the supply on each rail (about 19 mV at 0.63 V), measured from the feed points. Because the drops of the levels add, this 3% is our share of the chip limit, and the grid above M9 has to be budgeted with it. The SRAM macros are counted at 2.0 mW for each 64x64 and 0.8 mW for each 256x32.
+The chip must feed VDD and VSS from a bump array onto the M9 straps of the block, and the block is signed off with exactly these feed points. Each net has a bump every 50 um in both directions. The columns are 50 um apart and each carries both nets, and the rows are 25 um apart, VDD and VSS alternating. Each bump is a 16 um pad. In the block's coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - columns (x, um)
+     - rows (y, um)
+     - bumps
+   * - VDD
+     - 15.956, 65.956, 115.956
+     - 18.8, 68.8, 118.8, 168.8, 218.8
+     - 15
+   * - VSS
+     - 15.956, 65.956, 115.956
+     - 43.8, 93.8, 143.8, 193.8
+     - 12
+
+The completion macros stand under the middle column and the two RAMs under the outer ones, so a bump array of another phase moves the drop by tens of millivolts. The block keeps its static IR drop within 3% of the 0.7 V supply on each rail (21 mV), measured from the feed points at the sign-off's load: each 64x64 macro at its Liberty power plus 2.0 mW and each 256x32 macro at its Liberty power plus 0.8 mW. Because the drops of the levels add, this 3% is our share of the chip limit, and the grid above M9 has to be budgeted with it.
 
 Pins
 ----
 
-The outline is 158.112 x 237.600 um. Signal pins stand on the edges, split between two layers on each edge. The supplies are the M9 straps, 2.2 um wide and running the height of the block, one a net every 6.48 um (25 of VDD and 24 of VSS). The abstract blocks every layer from M1 to M9 over the whole outline, so the chip routes no wire across the block and reaches the supplies only at the straps.
+The outline is 158.112 x 237.600 um. Signal pins stand on the edges, split between two layers on each edge. The supplies are the M9 straps, 1.16 um wide and running the height of the block, one a net every 4.32 um (36 of each net). The abstract blocks every layer from M1 to M9 over the whole outline, so the chip routes no wire across the block and reaches the supplies only at the straps.
 
 .. list-table::
    :header-rows: 1
