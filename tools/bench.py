@@ -23,6 +23,13 @@ def main():
         for path in design["files"] + bench["files"]:
             out.write(path + "\n")
 
+    # The simulator flags the queue's insertion vector as its known fault 1357,
+    # whose values may differ from run to run, and names POPPY_OFF=link as the
+    # way around it.
+    environment = dict(os.environ)
+    switches = [word for word in environment.get("POPPY_OFF", "").split(",") if word]
+    environment["POPPY_OFF"] = ",".join(switches + ["link"])
+
     period = design["clocks"][0]["period_ns"]
     passed, failed = 0, 0
     for entry in bench["plusargs"]:
@@ -34,7 +41,8 @@ def main():
         command += words + [f"+period_ns={period}"]
         with open(log, "w") as out:
             try:
-                status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
+                status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout,
+                                         env=environment)
             except subprocess.TimeoutExpired:
                 status = "timeout"
         # As in sign-off, the last line must be BENCH PASS.
