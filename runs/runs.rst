@@ -156,3 +156,13 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,869 routed
      - ECO sign-off runs
+   * - bench with the simulator's switch for its fault 1357
+     - 272af30
+     - RTL simulation, twelve runs of each revision
+     -
+     -
+     -
+     -
+     -
+     -
+     - Simulator fault 1357 on the insertion vector
