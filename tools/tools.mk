@@ -19,6 +19,12 @@ simulate = poppy sim -f $(1) $(addprefix -v ,$(SIM_LIBRARIES)) --timescale 1ns/1
 run_bench = python3 tools/bench.py --log-dir $(1) $(addprefix --library ,$(SIM_LIBRARIES))
 
 # EQUIVALENCE
-# $(call prove_equal,NETLIST,SYNTHESIS_DIR,WORK_DIR[,DESIGN_JSON])
+# HELD_INPUTS are NAME=VALUE, and MOVED_REGISTERS are RTL_NAME=INSTANCE for
+# registers that the netlist keeps in other flops, such as an ECO's spare flops.
+# $(call prove_equal,NETLIST,SYNTHESIS_DIR,WORK_DIR[,DESIGN_JSON[,HELD_INPUTS[,MOVED_REGISTERS]]])
 prove_equal = python3 tools/eqcheck/run_job.py --netlist $(1) --synth $(2) --work $(3) --threads $(THREADS) \
-  $(if $(4),--design $(4))
+  $(if $(4),--design $(4)) $(addprefix --hold ,$(5)) $(foreach move,$(6),--register '$(move)')
+
+# The same proof on a planted fault, which passes only when the checker finds
+# the difference. Same arguments as prove_equal.
+prove_different = $(call prove_equal,$(1),$(2),$(3),$(4),$(5),$(6)) --expect different

@@ -44,6 +44,34 @@ def copy_netlist(source, target, names):
     open(target, "w").write(text)
 
 
+def move_registers(ladder, moves):
+    """Point the synthesis ladder's row of each moved register at the netlist
+    instance that now holds it. Hints guide the search and are not believed,
+    so a wrong row costs time, never a false pass."""
+    rows = open(ladder).read().splitlines()
+    for move in moves:
+        source, instance = move.split("=")
+        found = False
+        for index, row in enumerate(rows):
+            fields = row.split("\t")
+            if len(fields) == 6 and fields[0] == source:
+                fields[2] = instance
+                rows[index] = "\t".join(fields)
+                found = True
+        if not found:
+            sys.exit(f"{ladder}: no register {source}")
+    open(ladder, "w").write("\n".join(rows) + "\n")
+    print(f"{len(moves)} registers sought in other instances")
+
+
+def show_differences(report, count=4):
+    comparison = json.load(open(report)).get("comparison", {})
+    differences = comparison.get("differences", [])
+    print(f"differences found: {comparison.get('differences_found', len(differences))}")
+    for difference in differences[:count]:
+        print("  " + json.dumps(difference)[:400])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist of the flow equal to the RTL.")
     parser.add_argument("--netlist", required=True)
@@ -52,6 +80,12 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="1800", help="wall-clock limit in seconds")
+    parser.add_argument("--hold", action="append", default=[], metavar="INPUT=VALUE",
+                        help="another input held at a constant")
+    parser.add_argument("--register", action="append", default=[], metavar="SOURCE=INSTANCE",
+                        help="an RTL register that the netlist keeps in another instance, such as a spare flop")
+    parser.add_argument("--expect", choices=["equal", "different"], default="equal",
+                        help="different: pass only on NOT EQUIVALENT, for a netlist against a planted fault")
     args = parser.parse_args()
 
     rtl = [os.path.realpath(path) for path in json.load(open(args.design))["files"]]
@@ -69,6 +103,8 @@ def main():
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
     shutil.copytree(os.path.realpath(hints), os.path.join(inputs, "hints"))
+    if args.register:
+        move_registers(os.path.join(inputs, "hints", "ladder.txt"), args.register)
     copy_netlist(args.netlist, os.path.join(inputs, "net.v"), INSERTED_OUTPUTS)
 
     reference = os.path.join(inputs, "ref.v")
@@ -84,6 +120,11 @@ def main():
         sys.exit(f"the reference stopped; see {findings}")
     golden_x = "dont_care" if kinds & set(OPEN_VALUES) else "free"
 
+    held = dict(HELD)
+    for item in args.hold:
+        name, value = item.split("=")
+        held[name] = int(value)
+
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
     job = [
         "input_paths:",
@@ -98,7 +139,7 @@ def main():
         f"clock: {quoted(CLOCKS)}",
         # Two clocks: glitches and crossings are left to sign-off's own checks.
         "control_rule: off",
-        "constants: {" + ", ".join(f"{name}: {value}" for name, value in HELD.items()) + "}",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in held.items()) + "}",
         "hints: ['in/hints']",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
@@ -108,12 +149,22 @@ def main():
     open(os.path.join(work, "job.yaml"), "w").write("\n".join(job) + "\n")
 
     os.chdir(work)
-    # Only exit 0 passes: 2 is no answer, which can hide a real fault.
     status = run(["eqcheck", "--config", "job.yaml"], "run.log")
-    verdict = [line for line in open("run.log") if "Verdict" in line]
-    print(verdict[-1].strip() if verdict else f"no verdict; see {work}/run.log")
-    print(f"eqcheck exit {status} (only 0 passes)")
-    sys.exit(0 if status == 0 else 1)
+    verdict = [line.strip() for line in open("run.log") if "Verdict" in line]
+    print(verdict[-1] if verdict else f"no verdict; see {work}/run.log")
+
+    # Only exit 0 passes: 2 is no answer, which can hide a real fault.
+    if args.expect == "equal":
+        print(f"eqcheck exit {status} (only 0 passes)")
+        sys.exit(0 if status == 0 else 1)
+
+    # A planted fault must be found: exit 1 with a difference in the report.
+    # No answer (2) or a refusal fails like a proof.
+    print(f"eqcheck exit {status} (only 1, NOT EQUIVALENT, passes)")
+    found = status == 1 and verdict and "NOT EQUIVALENT" in verdict[-1]
+    if found:
+        show_differences("report.json")
+    sys.exit(0 if found else 1)
 
 
 if __name__ == "__main__":
