@@ -25,7 +25,7 @@ ECO_CI_GROUPS ?= design,bench
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks ir-estimate eco-sources eco-bench eco eco-views eco-equivalence \
-        eco-own-checks eco-ir-estimate eco-signoff
+        eco-own-checks eco-ir-estimate eco-signoff eco-equivalence-selftest eco-check-selftest
 
 all: global_route
 
@@ -359,13 +359,31 @@ eco-views: $(ECO_PNR)/eco_3_final.odb $(ECO_PNR)/eco_3_final.gds
 
 # The synthesis of the revision's RTL gives the equivalence check its hints
 # and sign-off its reference netlist.
-$(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc
-	@mkdir -p $(ECO)/synth
-	BUILD_DIR=$(ECO) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(ECO_SOURCES)/design.json"))["files"])'),$(ECO)/synth/synth.log) \
-	  || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+# $(call synthesize_copy,FOLDER) synthesizes FOLDER/src into FOLDER/synth.
+define synthesize_copy
+	@mkdir -p $(1)/synth
+	BUILD_DIR=$(1) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(1)/src/design.json"))["files"])'),$(1)/synth/synth.log) \
+	  || { tail -20 $(1)/synth/synth.log; exit 1; }
+endef
 
-eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
-	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
+SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc
+
+$(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json $(SYNTH_INPUTS)
+	$(call synthesize_copy,$(ECO))
+
+# ECO_NETLIST may name a copy of the ECO netlist, so that the proofs run
+# without the layout steps.
+ECO_NETLIST ?= $(ECO_PNR)/eco_3_final.v
+
+# The change keeps credit_two in two spare flops of the base, and the proof is
+# told where. It holds test_mode at 0, the mission mode: with test_mode free,
+# the proof ran out of time on the AXI registers, whose resets test_mode
+# bypasses. Scan and test mode are left to the scan shift check.
+ECO_HELD = test_mode=0
+ECO_MOVED = u_queue/credit_two[0]=spare_flop_0 u_queue/credit_two[1]=spare_flop_1
+
+eco-equivalence: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
+	$(call prove_equal,$(ECO_NETLIST),$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json,$(ECO_HELD),$(ECO_MOVED))
 
 # ECO SIGN-OFF
 # The revision's own sign-off configuration, with the locked limits and the
@@ -447,6 +465,29 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	  klayout -zz -r flow/gds.py > $(CHECKS)/gds_case.log 2>&1
 	grep -q "ERROR the DEF's nets name no via" $(CHECKS)/gds_case.log
 	@echo "every check failed on its bad input"
+
+# The ECO's bad inputs for the proof are its RTL with one planted credit
+# fault each, from tests/cases/eco/. The same proof against the ECO netlist
+# must end with a difference. No answer fails, as in the proof itself.
+ECO_CASES = $(basename $(notdir $(wildcard tests/cases/eco/*.patch)))
+
+$(ECO)/case_%/src/design.json: $(ECO_SOURCES)/design.json tests/cases/eco/%.patch
+	python3 eco/sources.py --out $(ECO)/case_$*/src $(ECO_PATCHES) tests/cases/eco/$*.patch
+
+$(ECO)/case_%/synth/unakite_lsc.v: $(ECO)/case_%/src/design.json $(SYNTH_INPUTS)
+	$(call synthesize_copy,$(ECO)/case_$*)
+
+.PRECIOUS: $(ECO)/case_%/src/design.json $(ECO)/case_%/synth/unakite_lsc.v
+
+eco-equivalence-case-%: $(ECO_NETLIST) $(ECO)/case_%/synth/unakite_lsc.v
+	$(call prove_different,$(ECO_NETLIST),$(ECO)/case_$*/synth,$(ECO)/case_$*/equivalence,$(ECO)/case_$*/src/design.json,$(ECO_HELD),$(ECO_MOVED))
+
+eco-equivalence-selftest: $(addprefix eco-equivalence-case-,$(ECO_CASES))
+
+# The bad inputs of the ECO's checks. They need the ECO netlist, so they run
+# with the ECO layout and not in CI.
+eco-check-selftest: eco-equivalence-selftest
+	@echo "every ECO check failed on its bad input"
 
 # SIGN-OFF
 check-tools:

@@ -76,7 +76,35 @@ From ``make eco`` on commit e16668b::
 
 The four removed cells are the two gates that gave the pick its credit availability, whose loads now take the new one, and the tie cells of the two spare flops that became ``credit_two``. The sign-off's frozen check, run alone on an earlier build of the same scripts, found no change of ports, pins, outline or clock tree, only these four cells in placement, and cells_added=150, cells_moved=0.
 
-The ECO netlist is proved equivalent to the patched RTL by ``make eco-equivalence`` (EQUIVALENT, about a minute at 8 threads). The routed base netlist against the same RTL, the check's bad input, ended without an answer (exit 2) after 15 minutes, which the job counts as a failure.
+The ECO netlist is proved equivalent to the patched RTL by ``make eco-equivalence`` (EQUIVALENT, about a minute at 8 threads on e16668b). On a copy of the same netlist at 4 threads, that proof ended without an answer after 24 minutes, because the equivalence checker found no relation between the registers. The proof now holds ``test_mode`` at 0 and is told that the two ``credit_two`` registers are the spare flops, and ends EQUIVALENT in about 2 minutes at 2 threads. Scan and test mode are left to the scan shift check.
+
+The proof's bad inputs are the patched RTL with one planted credit fault each, in ``tests/cases/eco/``: ``credit_two`` set at one credit (``credit_two_at_one``), and a merged pick allowed on one credit a subchannel, which then takes one (``merged_on_one_credit``). ``make eco-equivalence-selftest`` runs the same proof against the ECO netlist on each, and passes only when the checker reports NOT EQUIVALENT. It fails, because neither case was decided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - proof
+     - wall time at 2 threads
+     - result
+   * - ``credit_two_at_one``
+     - as it was, ``test_mode`` free
+     - 25.6 min
+     - no answer, time budget spent
+   * - ``credit_two_at_one``
+     - as it was, with the resets named
+     - 25.2 min
+     - no answer, time budget spent
+   * - ``credit_two_at_one``
+     - as it is now
+     - 17.5 min
+     - no answer, no relation of the registers found
+   * - ``merged_on_one_credit``
+     - as it is now
+     - 17.2 min
+     - no answer, no relation of the registers found
+
+In every case the checker stopped at the AXI registers, as the proof of the good netlist did before the change, and found no partner for ``credit_two``. The faults show at a port only after several cycles of traffic, and the checker looks for a difference only from a relation of the registers. The proof has therefore not been seen to fail on a bad input, which is listed as open. The routed base netlist, the earlier bad input, is no longer used.
 
 The bench of the revision (``make eco-bench``) passes all twelve runs. Run ``two_slot`` fails on the base RTL with ``merged pick with 1 credits on subchannel 0``. To stay within the sign-off's twelve runs, run ``merged`` of the revision measures the lone lines after the merged pairs, in place of run ``lone_paired``.
 
@@ -85,3 +113,4 @@ What was not done
 
 - The ECO moved no cell, but 76 fill cells were split to make room, and the fill of the base is not kept cell for cell.
 - The names of the two removed gates come from the base's synthesis, so the frozen table lists them by name and must follow a new base.
+- The proof of the ECO netlist has not been seen to fail on a bad input (``make eco-equivalence-selftest`` fails with no answer on both cases), and it covers ``test_mode`` at 0 only.
