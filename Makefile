@@ -28,7 +28,8 @@ ECO_CI_GROUPS ?= design,bench
         eco-own-checks eco-signoff trace-compare eco-trace-compare trace-compare-fault \
         eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before \
         views-readback eco-views-readback views-readback-selftest \
-        pick-loop-path eco-pick-loop-path
+        pick-loop-path eco-pick-loop-path \
+        eco-equivalence-selftest eco-check-selftest
 
 all: global_route
 
@@ -421,13 +422,31 @@ eco-views-readback:
 
 # The synthesis of the revision's RTL gives the equivalence check its hints
 # and sign-off its reference netlist.
-$(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc
-	@mkdir -p $(ECO)/synth
-	BUILD_DIR=$(ECO) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(ECO_SOURCES)/design.json"))["files"])'),$(ECO)/synth/synth.log) \
-	  || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+# $(call synthesize_copy,FOLDER) synthesizes FOLDER/src into FOLDER/synth.
+define synthesize_copy
+	@mkdir -p $(1)/synth
+	BUILD_DIR=$(1) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(1)/src/design.json"))["files"])'),$(1)/synth/synth.log) \
+	  || { tail -20 $(1)/synth/synth.log; exit 1; }
+endef
 
-eco-equivalence: $(ECO_PNR)/eco_3_final.v $(ECO)/synth/unakite_lsc.v
-	$(call prove_equal,$(ECO_PNR)/eco_3_final.v,$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json)
+SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc
+
+$(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json $(SYNTH_INPUTS)
+	$(call synthesize_copy,$(ECO))
+
+# ECO_NETLIST may name a copy of the ECO netlist, so that the proofs run
+# without the layout steps.
+ECO_NETLIST ?= $(ECO_PNR)/eco_3_final.v
+
+# The change keeps credit_two in two spare flops of the base, and the proof is
+# told where. It holds test_mode at 0, the mission mode: with test_mode free,
+# the proof ran out of time on the AXI registers, whose resets test_mode
+# bypasses. Scan and test mode are left to the scan shift check.
+ECO_HELD = test_mode=0
+ECO_MOVED = u_queue/credit_two[0]=spare_flop_0 u_queue/credit_two[1]=spare_flop_1
+
+eco-equivalence: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
+	$(call prove_equal,$(ECO_NETLIST),$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json,$(ECO_HELD),$(ECO_MOVED))
 
 eco-pick-loop-path: $(ECO_PNR)/eco_3_final.odb
 	$(call pick_loop_path,$<,$(ECO)/checks)
@@ -609,6 +628,29 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	grep -q "FAULT FOUND parasitics: .* drivers of the path have no parasitics" $(CHECKS)/pick_loop_case.log
 	grep -q "FAULT FOUND path: pick loop: no timed path" $(CHECKS)/pick_loop_case.log
 	@echo "every check failed on its bad input"
+
+# The ECO's bad inputs for the proof are its RTL with one planted credit
+# fault each, from tests/cases/eco/. The same proof against the ECO netlist
+# must end with a difference. No answer fails, as in the proof itself.
+ECO_CASES = $(basename $(notdir $(wildcard tests/cases/eco/*.patch)))
+
+$(ECO)/case_%/src/design.json: $(ECO_SOURCES)/design.json tests/cases/eco/%.patch
+	python3 eco/sources.py --out $(ECO)/case_$*/src $(ECO_PATCHES) tests/cases/eco/$*.patch
+
+$(ECO)/case_%/synth/unakite_lsc.v: $(ECO)/case_%/src/design.json $(SYNTH_INPUTS)
+	$(call synthesize_copy,$(ECO)/case_$*)
+
+.PRECIOUS: $(ECO)/case_%/src/design.json $(ECO)/case_%/synth/unakite_lsc.v
+
+eco-equivalence-case-%: $(ECO_NETLIST) $(ECO)/case_%/synth/unakite_lsc.v
+	$(call prove_different,$(ECO_NETLIST),$(ECO)/case_$*/synth,$(ECO)/case_$*/equivalence,$(ECO)/case_$*/src/design.json,$(ECO_HELD),$(ECO_MOVED))
+
+eco-equivalence-selftest: $(addprefix eco-equivalence-case-,$(ECO_CASES))
+
+# The bad inputs of the ECO's checks. They need the ECO netlist, so they run
+# with the ECO layout and not in CI.
+eco-check-selftest: eco-equivalence-selftest
+	@echo "every ECO check failed on its bad input"
 
 # SIGN-OFF
 check-tools:

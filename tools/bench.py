@@ -27,6 +27,13 @@ def main():
         for path in design["files"] + bench["files"] + args.add_file:
             out.write(path + "\n")
 
+    # The simulator flags the queue's insertion vector as its known fault 1357,
+    # whose values may differ from run to run, and names POPPY_OFF=link as the
+    # way around it.
+    environment = dict(os.environ)
+    switches = [word for word in environment.get("POPPY_OFF", "").split(",") if word]
+    environment["POPPY_OFF"] = ",".join(switches + ["link"])
+
     period = design["clocks"][0]["period_ns"]
     entries = bench["plusargs"]
     if args.runs:
@@ -45,7 +52,8 @@ def main():
             command.append(f"+{args.prefix_plusarg}={stem}")
         with open(log, "w") as out:
             try:
-                status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
+                status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout,
+                                         env=environment)
             except subprocess.TimeoutExpired:
                 status = "timeout"
         # As in sign-off, the last line must be BENCH PASS.
