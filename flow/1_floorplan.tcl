@@ -501,8 +501,10 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 # stacks of the rails on either side pass them, and tie the M9 straps
 # together. Every macro has two whole M9 straps of each net over its stripes.
 # The rails' stacks are two cuts wide to keep M3 to M7 free for signals. The
-# macros' stacks take up to eight cuts, since a macro draws its current
-# through the few places where its stripes cross a strap of their net.
+# macros' stacks take up to six cuts, since a macro draws its current through
+# the few places where its stripes cross a strap of their net. Eight cuts
+# made the M7 pads 0.83 um wide, over the rule's 0.64 um for M7 across its
+# direction.
 # The macros cut the M8 straps, so a macro column and the channel beside it
 # are fed along their M9 straps alone, and the bump column over the pair
 # feeds the two straps of each net nearest the channel directly. With one

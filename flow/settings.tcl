@@ -174,7 +174,7 @@ set m8_width 0.08
 set m8_pitch 0.54 ;# a strap of each net in every other row
 set m9_width 1.16 ;# 1.0 um apart, the spacing of wires this long
 set m9_pitch 4.32
-set macro_stack_columns 8
+set macro_stack_columns 6 ;# a wider array makes M7 pads over 0.64 um wide across the strap
 
 # BUMPS
 # The chip feeds both nets from one bump array on M9. Its columns are 50 um
