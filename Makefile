@@ -21,7 +21,7 @@ ECO_CI_GROUPS ?= design,bench
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_stitch detail_place global_route \
-        cts route final views model unit bench xcheck ci signoff early equivalence \
+        cts route repair final views model unit bench xcheck ci signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks grid-estimate eco-sources eco-bench eco eco-views eco-equivalence \
@@ -80,7 +80,8 @@ $(eval $(call physical_stage,5_detail_place,$(PNR)/4_scan_stitch.odb,detail_plac
 $(eval $(call physical_stage,6_global_route,$(PNR)/5_detail_place.odb,global_route))
 $(eval $(call physical_stage,7_cts,$(PNR)/6_global_route.odb,cts))
 $(eval $(call physical_stage,8_route,$(PNR)/7_cts.odb,route))
-$(eval $(call physical_stage,9_final,$(PNR)/8_route.odb,final,scripts/check_final.tcl scripts/clock_arrivals.tcl))
+$(eval $(call physical_stage,8_repair,$(PNR)/8_route.odb,repair))
+$(eval $(call physical_stage,9_final,$(PNR)/8_repair.odb,final,scripts/check_final.tcl scripts/clock_arrivals.tcl))
 
 # GDS AND PICTURE
 # The GDS merge and the picture are KLayout scripts on the DEF.
