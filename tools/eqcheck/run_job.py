@@ -69,7 +69,7 @@ def show_differences(report, count=4):
     differences = comparison.get("differences", [])
     print(f"differences found: {comparison.get('differences_found', len(differences))}")
     for difference in differences[:count]:
-        print("  " + json.dumps(difference)[:400])
+        print(f"  {difference.get('golden')} differs in frame {difference.get('frames')}")
 
 
 def main():
@@ -146,6 +146,8 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if args.expect == "different":
+        job.append("trace_vcd: 'difference.vcd'")
     open(os.path.join(work, "job.yaml"), "w").write("\n".join(job) + "\n")
 
     os.chdir(work)
@@ -159,11 +161,13 @@ def main():
         sys.exit(0 if status == 0 else 1)
 
     # A planted fault must be found: exit 1 with a difference in the report.
-    # No answer (2) or a refusal fails like a proof.
+    # No answer (2) or a refusal fails like a proof. The verdict line spells
+    # it NOT-EQUIVALENT, so the hyphen is optional in the match.
     print(f"eqcheck exit {status} (only 1, NOT EQUIVALENT, passes)")
-    found = status == 1 and verdict and "NOT EQUIVALENT" in verdict[-1]
+    found = status == 1 and verdict and re.search(r"NOT[- ]EQUIVALENT", verdict[-1])
     if found:
         show_differences("report.json")
+        print(f"waves of the difference in {work}/difference.vcd")
     sys.exit(0 if found else 1)
 
 
