@@ -27,7 +27,7 @@ gds = "build/eco/pnr/eco_3_final.gds"
 [frozen]
 start = "build/pnr/9_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_17228_", "_17230_", "spare_flop_0_14572", "spare_flop_1_14571"]
+except = ["remap18134", "_17230_", "spare_flop_0_14572", "spare_flop_1_14571"]
 reason = "the change removes the two gates that gave the pick the credit availability, whose loads take the new availability, and the tie cells of the two spare flops that become the credit_two registers"
 
 # At most 300 cells added or moved, as the requirements give for the ECO
