@@ -78,7 +78,35 @@ The four removed cells are the two gates that gave the pick its credit availabil
 
 The ECO netlist is proved equivalent to the patched RTL by ``make eco-equivalence`` (EQUIVALENT, about a minute at 8 threads on e16668b). On a copy of the same netlist at 4 threads, that proof ended without an answer after 24 minutes, because the equivalence checker found no relation between the registers. The proof now holds ``test_mode`` at 0 and is told that the two ``credit_two`` registers are the spare flops, and ends EQUIVALENT in about 2 minutes at 2 threads. Scan and test mode are left to the scan shift check.
 
-The proof's bad inputs are the patched RTL with one planted credit fault each, in ``tests/cases/eco/``: ``credit_two`` set at one credit (``credit_two_at_one``), and a merged pick allowed on one credit a subchannel, which then takes one (``merged_on_one_credit``). ``make eco-equivalence-selftest`` runs the same proof against the ECO netlist on each, and passes only when the checker reports NOT EQUIVALENT. It fails, because neither case was decided:
+On the final base the same proof gives no answer. The checker relates no registers around the AXI register file (its suspects are gates of ``u_regs``, a repair inverter and a hold buffer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO netlist
+     - proof
+     - wall time
+     - result
+   * - on the base of eb0a4fe
+     - ``test_mode`` held, spare flops named, 2 threads
+     - about 2 min
+     - EQUIVALENT
+   * - on the base of 0185978
+     - the same, 4 threads
+     - 15.7 min
+     - no answer, no relation of the registers found
+   * - on the final base (1de38ef)
+     - the same, 2 threads
+     - 16.8 min
+     - no answer, no relation of the registers found
+   * - on the final base (1de38ef)
+     - the same with both resets named and held for 4 cycles (a job written by hand, 4 threads)
+     - 23.6 min
+     - no answer, time budget spent
+
+The ECO netlist of the final base is therefore not proved equal to the patched RTL by the project's own proof. The sign-off's checks of the revision are in ECO sign-off run 3. This is listed as open.
+
+The proof's bad inputs are the patched RTL with one planted credit fault each, in ``tests/cases/eco/``: ``credit_two`` set at one credit (``credit_two_at_one``), a merged pick allowed on one credit a subchannel, which then takes one (``merged_on_one_credit``), and a credit availability that needs a held credit and a credit returned in the same cycle, an AND for an OR (``credit_and_return``). ``make eco-equivalence-selftest`` runs the same proof against the ECO netlist on each, and passes only when the checker reports NOT EQUIVALENT. It fails, because the first two cases were not decided:
 
 .. list-table::
    :header-rows: 1
@@ -103,17 +131,115 @@ The proof's bad inputs are the patched RTL with one planted credit fault each, i
      - as it is now
      - 17.2 min
      - no answer, no relation of the registers found
+   * - ``credit_and_return``
+     - as it is now
+     - 4.6 min
+     - NOT EQUIVALENT: ``sch1_cmd_valid`` differs in frame 4
 
-In every case the checker stopped at the AXI registers, as the proof of the good netlist did before the change, and found no partner for ``credit_two``. The faults show at a port only after several cycles of traffic, and the checker looks for a difference only from a relation of the registers. The proof has therefore not been seen to fail on a bad input, which is listed as open. The routed base netlist, the earlier bad input, is no longer used.
+In the first two cases the checker stopped at the AXI registers, as the proof of the good netlist did before the change, and found no partner for ``credit_two``. Those faults show at a port only after several cycles of traffic, and the checker looks for a difference only from a relation of the registers. The third fault changes the pick in the cycle after a credit is held with none returned, so the registers still pair up and the difference reaches the scheduler port within four frames. The checker wrote the waves of the difference, and the job passes only on its NOT-EQUIVALENT verdict. The job's match of that verdict had been written with a space where the checker prints a hyphen, so it could never have passed a planted fault; it now takes either. The third case ran against the ECO netlist built on the layout of commit 0185978, whose ECO change is the same as on the final base. The routed base netlist, the earlier bad input, is no longer used.
 
 The bench of the revision (``make eco-bench``) passes all twelve runs. Run ``two_slot`` fails on the base RTL with ``merged pick with 1 credits on subchannel 0``. To stay within the sign-off's twelve runs, run ``merged`` of the revision measures the lone lines after the merged pairs, in place of run ``lone_paired``.
+
+On the final base
+-----------------
+
+The base was rebuilt with the grid of the record Static drop at the completion macros and with the repair stage after routing (commit 1de38ef), and ``make eco THREADS=8`` ran the same scripts on it in the clean checkout of ECO sign-off run 3::
+
+    availability_gate 0 remap18134 NAND2x1_ASAP7_75t_R loads_moved 2
+    availability_gate 1 _17230_ NAND2x2_ASAP7_75t_R loads_moved 4
+    cells_added 150
+    cells_removed 4
+    removed spare_flop_0_14572 TIELOx1_ASAP7_75t_R
+    removed spare_flop_1_14571 TIELOx1_ASAP7_75t_R
+    placed 150 farthest_um 2.72
+    fill_pieces_added 84
+    nets_rerouted 255
+    setup_wns_ps func_slow -15.5
+    router_drc_violations 0
+    cells_swapped 88
+    setup_after_swaps_ps func_slow 16.1
+
+The scripts find the two gates of the credit availability by their function. In this base the flow had remapped the first of them into ``remap18134``, and the new floorplan had renumbered the tie cells of the spare flops, so the frozen table of the revision's sign-off configuration names these cells (commit c8f52d4). No script changed. On the global routes the change read -15.5 ps, and 88 flavour swaps on the extracted wires brought setup to +16.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (1de38ef)
+     - ECO
+   * - setup at SS, ``func`` (flow)
+     - +26.2 ps
+     - +16.1 ps
+   * - hold at FF (flow)
+     - +14.3 ps
+     - +14.3 ps
+   * - cells added, removed, moved
+     -
+     - 150, 4, 0 (and 84 fill pieces)
+   * - cells changed in flavour
+     -
+     - 88, none of the clock tree
+   * - router DRC
+     - 0
+     - 0
+   * - design area
+     - 18,824 um2
+     - 18,845 um2
+
+The pick loop on the routed ECO layout (``make eco-pick-loop-path``, timed as for the base in Pick loop restructuring, On the routed layout)::
+
+    pick_loop_slack_ps 20.4
+    pick_loop_startpoint u_queue.entry_paired[4]$_SDFF_PP0_
+    pick_loop_endpoint u_queue.has_buddy[17]$_SDFF_PP0_
+    pick_loop_cells 23
+    pick_loop_data_delay_ps 1132.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of the loop
+     - worst slack from them (ps)
+     - worst slack into them (ps)
+   * - ``oldest``
+     - 49.6
+     - 22.7
+   * - ``oldest_half*``
+     - 148.2
+     - 21.7
+   * - ``ready``
+     - 295.6
+     - 102.6
+   * - ``has_buddy``
+     - 46.6
+     - 20.4
+   * - entry state
+     - 20.4
+     - 215.7
+   * - credit counters
+     - 283.8
+     - 60.9
+   * - ``credit_nonzero``
+     - 85.7
+     - 69.9
+   * - ``credit_two`` (the two spare flops)
+     - 43.0
+     - 74.4
+   * - age and pair matrices
+     - 55.8
+     - not an endpoint of the loop
+   * - entry fields
+     - 21.7
+     - not an endpoint of the loop
+
+The loop meets setup with 20.4 ps to spare, 5.8 ps less than in the base. In this revision ``has_buddy`` decides whether the oldest entry merges and so which credits it needs, and paths from it now end in the loop's registers (46.6 ps). The new ``credit_two`` flops start and end paths with 43.0 and 74.4 ps. The figures are the flow's timer on the flow's extraction; the sign-off's setup audit of the layout is in ECO sign-off run 3.
 
 What was not done
 -----------------
 
-- The ECO moved no cell, but 76 fill cells were split to make room, and the fill of the base is not kept cell for cell.
-- The names of the two removed gates come from the base's synthesis, so the frozen table lists them by name and must follow a new base.
-- The proof of the ECO netlist has not been seen to fail on a bad input (``make eco-equivalence-selftest`` fails with no answer on both cases), and it covers ``test_mode`` at 0 only.
+- The ECO moved no cell, but fill cells were split to make room (84 pieces on the final base), and the fill of the base is not kept cell for cell.
+- The names of the two removed gates and of the two tie cells come from the base's flow, so the frozen table lists them by name and must follow each new base, as it did for the final base.
+- ``make eco-equivalence`` gives no answer on the final base, so the ECO netlist of the released layout is not proved equal to the patched RTL by the own proof.
+- ``make eco-equivalence-selftest`` fails: the checker finds the planted fault ``credit_and_return`` (NOT EQUIVALENT) but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``. The proof covers ``test_mode`` at 0 only.
 
 Trace comparison against the reference model
 --------------------------------------------

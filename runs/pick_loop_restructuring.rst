@@ -43,6 +43,53 @@ Age and column-pair relations are now matrices written at insertion (one flop pe
 
 The remaining misses start or end at the unit's ports (credit return, copy position, look-up address). In the block these are register outputs of the neighbouring units, so they become register-to-register paths with about 400 ps more than the 40% budget gives. Their figures in the placed block are in the runs table.
 
+On the routed layout
+--------------------
+
+The exit criteria ask that the loop meet setup at SS with the derates on the routed layout. ``make pick-loop-path`` times the routed database in ``func`` at SS with the wires extracted by the flow (``9_final.spef``), the function mode's 40 ps of uncertainty and 5% derates, and reports the worst register-to-register path of the loop (credit check, buddy merge and the queue and credit update) and the worst path from and to each group of its registers. On the routed layout of commit 1de38ef (``make final THREADS=8`` in the clean checkout of Sign-off run 7), identical to the figures on the layout of 0185978::
+
+    pick_loop_slack_ps 26.2
+    pick_loop_startpoint u_queue.g_request_entry[17].half$_DFF_P_
+    pick_loop_endpoint u_queue.oldest_half0[22]$_SDFF_PP0_
+    pick_loop_cells 26
+    pick_loop_data_delay_ps 1124.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of the loop
+     - worst slack from them (ps)
+     - worst slack into them (ps)
+   * - oldest ready entry (``oldest``)
+     - 55.4
+     - 29.5
+   * - oldest ready independent entry of each half (``oldest_half*``)
+     - 143.6
+     - 26.2
+   * - readiness (``ready``)
+     - 280.5
+     - 99.9
+   * - ready buddy (``has_buddy``)
+     - no timed path
+     - 27.5
+   * - entry state (``entry_paired`` and the rest)
+     - 52.3
+     - 256.9
+   * - credit counters
+     - 646.7
+     - 289.0
+   * - credit flags (``credit_nonzero``)
+     - 110.4
+     - 350.3
+   * - age and pair matrices
+     - 58.9
+     - not an endpoint of the loop
+   * - entry fields (address, half)
+     - 26.2
+     - not an endpoint of the loop
+
+The loop meets setup with 26.2 ps to spare. Its worst path runs 26 cells from the half bit of entry 17 through the buddy and half selection into the next cycle's oldest independent entry of half 0. In the base, ``has_buddy`` decides only the form and the id of the pick that goes to the scheduler interface, so no path from it ends in a register of the loop. In the base the ``credit_two`` flops are spares with a tied input, so they have no timed path. The figures are the flow's timer on the flow's extraction, not the sign-off's. The sign-off's setup audit of the same layout is in Sign-off run 7.
+
 Trace comparison
 ----------------
 
