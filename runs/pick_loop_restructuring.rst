@@ -46,7 +46,7 @@ The remaining misses start or end at the unit's ports (credit return, copy posit
 On the routed layout
 --------------------
 
-The exit criteria ask that the loop meet setup at SS with the derates on the routed layout. ``make pick-loop-path`` times the routed database in ``func`` at SS with the wires extracted by the flow (``9_final.spef``), the function mode's 40 ps of uncertainty and 5% derates, and reports the worst register-to-register path of the loop (credit check, buddy merge and the queue and credit update) and the worst path from and to each group of its registers. On the routed layout of commit 1de38ef (``make final THREADS=8`` in the clean checkout of Sign-off run 7), identical to the figures on the layout of 0185978::
+The exit criteria ask that the loop meet setup at SS with the derates on the routed layout. ``make pick-loop-path`` times the routed database in ``func`` at SS with the wires extracted by the flow (``9_final.spef``), the function mode's 40 ps of uncertainty and 5% derates, and reports the worst register-to-register path of the loop (credit check, buddy merge and the queue and credit update) and the worst path from and to each group of its registers. On the routed layout of commit 1de38ef (``make final THREADS=8`` in the clean checkout of Sign-off run 7), with the same figures as on the layout of 0185978::
 
     pick_loop_slack_ps 26.2
     pick_loop_startpoint u_queue.g_request_entry[17].half$_DFF_P_
