@@ -1,0 +1,77 @@
+Sign-off run 7
+==============
+
+The whole sign-off on the layout of commit 1de38ef, which adds the repair stage after routing to the layout of Sign-off run 6. It was run from a clean checkout of 1de38ef with an empty build folder, as ``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 11"``, which synthesized the RTL, built the layout, wrote the views and read them back, ran the sign-off and then the four-state check and the own checks. It took 105 minutes from the empty folder, 88 of them in the sign-off. The figures are in runs/signoff.csv.
+
+The verdict is ``SIGNOFF PASS``: 28 checks pass and six have nothing to judge (frozen, antenna, rebuilt, levels, faults, record). ``make signoff`` exited 0, so the read-back of the views, the four-state check and every own check passed too.
+
+Lines from the report::
+
+    PASS  bench        16 of 16 items passed, 185 s
+    PASS  equiv        6 of 6 items passed, 524 s
+    PASS  rtl          7 of 7 items passed, 1496 s
+            note: not a full proof: 244 of 58947 compare points rest on 20000 random cycles (u_dec0.first_syndromes[11], ...)
+    PASS  mutants      2 of 2 items passed, 1734 s
+            note: survivor 28 (all): rtl/lsc_switch_seq.sv:433: u_switch.g_outstanding[7].decrement[3] stuck at 0 ...
+    PASS  drc          3 of 3 items passed, 1749 s
+            note: the deck ran on 77 of the die's 384 windows; --seed draws others
+    PASS  electrical   13 of 13 items passed, 1907 s
+    PASS  slack        36 of 36 items passed, 1914 s
+    PASS  ir           2 of 2 items passed, 2342 s
+    PASS  clocks       16 of 16 items passed, 5268 s
+    SIGNOFF PASS unakite_lsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    READBACK PASS
+    XCHECK PASS 612 cycles with every control output known
+    VT MIX PASS SLVT 1.7% of 109678 cells, limit 28%
+    UTILIZATION PASS 51.3% within 45 to 55%
+    CLOCK GATING PASS 15358 of 18613 flops gated (82.5%), 195 ungated groups explained
+    CLOCK TREE PASS skew within 30 ps
+    SCAN PASS 8 chains, 2325 to 2326 flops
+    RING PASS 398 cycles, 118 of them in core reset, each output equal to the input 2 cycles before
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Sign-off run 6 (0185978)
+     - Sign-off run 7 (1de38ef)
+   * - verdict
+     - ``SIGNOFF FAIL``, electrical
+     - ``SIGNOFF PASS``
+   * - setup at SS, ``func`` (flow)
+     - +52.4 ps (+26.2)
+     - +52.2 ps (+26.2)
+   * - hold at FF (flow)
+     - +11.4 ps (+14.3)
+     - +11.4 ps (+14.3)
+   * - slew and load
+     - ``hold29220/Y`` 25.9 fF, 597 ps at SS
+     - no pin over
+   * - static drop, VDD and VSS
+     - 2.38% and 2.85%
+     - 2.38% (16.6 mV at ``g_macro[7]``) and 2.85% (19.9 mV at ``g_macro[2]``)
+   * - port registers from their mean, clock-pin slew at TT
+     - 8.7 ps, 36.9 ps
+     - 8.8 ps, 36.9 ps
+   * - own clock-tree check, registers of ``clk`` at SS
+     - 25.1 ps
+     - 25.1 ps
+   * - cells placed, utilization
+     - 109,678, 51.3%
+     - 109,678, 51.3%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - power at the workload
+     - 83.8 mW
+     - 83.8 mW
+
+The resized delay cell changed nothing else that the sign-off reports beyond the last digit. Survivor 28 is the mutant that cannot be killed (``decrement`` is the sum of five one-bit terms, so its bit 3 is always 0).
+
+What was not checked
+--------------------
+
+- The DRC ran on the default draw of 77 of the 384 windows. The two other draws of Sign-off run 6 were made on the layout of 0185978, which differs from this one by one resized cell and two routed nets, and were not repeated here.
+- The sign-off's rtl check rests 244 of 58,947 compare points on 64 random runs of 20,000 cycles rather than on a proof: 96 syndrome registers of ``u_decp``, 128 bits of DFI write data of ``u_write``, 16 of ``u_errors.lost_count`` and 4 syndrome registers of ``u_dec0``. Its equiv check proves the layout equal to the synthesized netlist in full.
+- The SRAM macros have typical Liberty only, so every figure of a macro path is an estimate.
