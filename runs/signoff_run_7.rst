@@ -75,3 +75,10 @@ What was not checked
 - The DRC ran on the default draw of 77 of the 384 windows. The two other draws of Sign-off run 6 were made on the layout of 0185978, which differs from this one by one resized cell and two routed nets, and were not repeated here.
 - The sign-off's rtl check rests 244 of 58,947 compare points on 64 random runs of 20,000 cycles rather than on a proof: 96 syndrome registers of ``u_decp``, 128 bits of DFI write data of ``u_write``, 16 of ``u_errors.lost_count`` and 4 syndrome registers of ``u_dec0``. Its equiv check proves the layout equal to the synthesized netlist in full.
 - The SRAM macros have typical Liberty only, so every figure of a macro path is an estimate.
+
+Pictures
+--------
+
+``runs/placed.png`` is the placement after detailed placement (``make picture PICTURE_DEF=build/pnr/5_detail_place.def UNITS="u_queue u_sched u_completion u_write u_decp u_switch"``), with the queue in orange, the scheduler interface purple, the completion buffer teal, the write path yellow, the paired decoder brown, the switch sequencer blue and the other cells grey. The eight completion macros stand in two columns of two pairs, one group north and one south of the middle, and the map RAM and the counter RAM in the north-west and north-east corners. The queue fills the north-west quarter beside the map RAM, the scheduler interface the south-west corner at the scheduler pins, and the write path and the paired decoder the east half, towards the DFI pins.
+
+``runs/routed.png`` is the routed layout with every layer, and ``runs/routed_signals.png`` the same layout without the supply nets, with the horizontal layers (M2 pale blue, M4 red, M6 purple) on the left and the vertical ones (M3 pale green, M5 gold, M7 teal) on the right. M6 carries the long east-west buses across the whole middle band, from the request and completion pins on the west edge between the two macro groups to the DFI pins on the east edge, and M4 takes the shorter horizontal runs near both edges and in the south. M7 runs north to south over the middle third, where the ring crosses the block and the macro columns stand, and M5 takes the vertical wiring of the east and west thirds. Wires cross the macros on M5 to M7 only. The north-east corner beside the counter RAM and the south-west corner carry the least wiring. Both pictures are from ``make final`` in the clean checkout of this run.
