@@ -363,14 +363,14 @@ The chip feeds VDD and VSS from a bump array onto M9, which sign-off takes as th
 
 The first global route reports overflow by layer, M6 above all, and no floorplan is accepted without it. The router holds back 0.25 of M2 and M3 and 0.15 of M4 to M7, so that the obstructions (stacks, macros, rails) and the reserve together take about a quarter of each layer.
 
-A completion macro draws about 9 mA at the sign-off's load from a footprint of 8.4 um by 28 um, some 40 times the current density of the logic, and the grid is shaped around the macros. The macros cut the M8 straps, so a macro is fed along the M9 straps over it, and current that has to move sideways to a bump through the M8 straps drops tens of millivolts. Each macro therefore stands under a bump column of both nets. The pair is centred on the column, on the gap between two M9 straps, so that each macro has two whole straps of each net over its stripes, and the two straps nearest the channel, one of each net, lie under the bumps. Each group of four macros is centred on a VSS row, with a VDD row over each of its two rows of macros. The stacks from the macros' stripes to M9 take up to eight cuts, since the macros draw their current through the few places where a stripe crosses a strap of its net. The RAMs stand under the columns 50 um to either side, on the same strap pattern.
+A completion macro draws about 9 mA at the sign-off's load from a footprint of 8.4 um by 28 um, some 40 times the current density of the logic, and the grid is shaped around the macros. The macros cut the M8 straps, so a macro is fed along the M9 straps over it, and current that has to move sideways to a bump through the M8 straps drops tens of millivolts. Each macro therefore stands under a bump column of both nets. The pair is centred on the column, on the gap between two M9 straps, so that each macro has two whole straps of each net over its stripes, and the two straps nearest the channel, one of each net, lie under the bumps. Each group of four macros is centred on a VSS row, with a VDD row over each of its two rows of macros. The stacks from the macros' stripes to M9 take up to six cuts, since the macros draw their current through the few places where a stripe crosses a strap of its net. Eight cuts would span 0.83 um, and their M7 pads would exceed the 0.64 um that M7 allows across its direction. The RAMs stand under the columns 50 um to either side, on the same strap pattern.
 
 The M9 straps are 1.16 um wide, one a net every 4.32 um, which leaves the 1.0 um that wires of the core's height need between them. The M8 straps are 0.08 um wide, one a net every 0.54 um (in every other row), centred mid-row so that the rail stacks on either side keep the M8 and V8 spacing. ``make grid-estimate`` gives the flow's estimate of the drop on a placed database at the sign-off's load, and the run record Static drop at the completion macros gives how the drop of the earlier grid accrued and what changed.
 
 DFT
 ---
 
-Eight scan chains, balanced within one flop, are shifted at 100 MHz. They hold 2,325 to 2,326 flops each, every register but the four synchronizer flops (Sign-off run 4, b143e62). Flops are swapped to ``SDFH`` after the floorplan and stitched by location after the first global placement. ``SDFH`` has only a QN output, so the chains invert, and the scan shift simulation expects that. A chain that changes clock gets a lockup latch. Each chain reaches its ``scan_out`` port through an AND gate with ``scan_en``, so that the port is low in function mode, as the RTL ties it, and carries no flop without reset. The reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from ``scan_en``. The macros are not scanned.
+Eight scan chains, balanced within one flop, are shifted at 100 MHz. They hold 2,325 to 2,326 flops each, every register but the four synchronizer flops (Sign-off run 7, 1de38ef). Flops are swapped to ``SDFH`` after the floorplan and stitched by location after the first global placement. ``SDFH`` has only a QN output, so the chains invert, and the scan shift simulation expects that. A chain that changes clock gets a lockup latch. Each chain reaches its ``scan_out`` port through an AND gate with ``scan_en``, so that the port is low in function mode, as the RTL ties it, and carries no flop without reset. The reset synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from ``scan_en``. The macros are not scanned.
 
 ECO
 ---
@@ -462,7 +462,7 @@ Main sizes and margins
 Cell count
 ~~~~~~~~~~
 
-The block synthesizes to 84,762 standard cells, 18,609 of them registers, besides the ten macros. The requirements estimated about 50,000 cells, and the plan's budget under Cell budget gave 58,500 at depth 32, hold cells included. The locked ceiling is 100,000. The sign-off's size check read the same 84,762 cells in Sign-off run 4 (b143e62).
+The block synthesizes to 84,762 standard cells, 18,609 of them registers, besides the ten macros. The requirements estimated about 50,000 cells, and the plan's budget under Cell budget gave 58,500 at depth 32, hold cells included. The locked ceiling is 100,000. The sign-off's size check read the same 84,762 cells in Sign-off run 7 (1de38ef).
 
 The table is from ``make synth`` at commit 2d99a71, whose RTL, synthesis script, settings and constraints are those of b143e62. Synthesis writes the netlist as one flat module, but every cell keeps the instance path of its unit as a prefix of its name (``u_queue.``), so cells are counted by that prefix. The encoders sit inside ``u_write`` without a prefix of their own and are counted there. Cells with no unit prefix were placed at the top level by synthesis. The last column counts the inverters whose input is a register output.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by the sign-off command with ``--record`` (Sign-off run 4). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 7 and ECO sign-off run 3). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +156,36 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,869 routed
      - ECO sign-off runs
+   * - new grid and bump array, eight-cut macro stacks, sign-off run 5
+     - eb0a4fe
+     - GDS, whole sign-off stopped after 67 min
+     - +28.7 routed
+     - 0
+     - +15.5 at FF
+     - 287 and 377 tracks, no edge short
+     - 0; sign-off 101 (M7.W.2)
+     - 18,783 routed
+     - Static drop at the completion macros; Sign-off run 5
+   * - six-cut macro stacks, sign-off run 6 from a clean checkout
+     - 0185978
+     - GDS, whole sign-off
+     - +26.2 routed; sign-off +52.4
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - 295 and 299 tracks, no edge short
+     - 0
+     - 18,824 routed
+     - Static drop at the completion macros; Sign-off run 6
+   * - repair stage after routing, sign-off run 7 from a clean checkout
+     - 1de38ef
+     - GDS, whole sign-off, ``SIGNOFF PASS``
+     - +26.2 routed; sign-off +52.2
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - 295 and 299 tracks, no edge short
+     - 0
+     - 18,824 routed
+     - Sign-off run 7
    * - bench with the simulator's switch for its fault 1357
      - 272af30
      - RTL simulation, twelve runs of each revision
