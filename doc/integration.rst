@@ -14,14 +14,14 @@ The block is delivered in two revisions, one for each revision of the scheduler.
      - sign-off
    * - base
      - holds a merged BL16 pair in one queue slot a subchannel
-     - routed layout of commit b143e62
-     - Sign-off run 4, ``SIGNOFF OPEN``
+     - routed layout of commit 1de38ef
+     - Sign-off run 7, ``SIGNOFF PASS``
    * - ECO
      - holds a merged pair in two queue slots a subchannel
-     - the routed base changed by the ECO (150 cells added, none moved), commit e16668b
-     - ECO sign-off run 2, ``SIGNOFF OPEN``
+     - the routed base of 1de38ef changed by the ECO (150 cells added, none moved), built at 1de38ef and judged at 62a26aa
+     - ECO sign-off run 3, @@E_VERDICT@@
 
-Neither revision is signed off. What stays open is listed under What is not signed off.
+@@SIGNED@@
 
 Clocks
 ------
@@ -171,30 +171,28 @@ Hand-off views
      - ECO
    * - ``unakite_lsc.gds``
      - the routed block with the cells merged in; the macros are empty cells named after their LEF
-     - b143e62, final layout, Sign-off run 4
-     - e16668b, ECO layout, ECO sign-off run 2
+     - 1de38ef, final layout, Sign-off run 7
+     - 1de38ef, ECO layout, ECO sign-off run 3
    * - ``unakite_lsc.lef``
      - abstract with signal pins, supply straps and obstructions
-     - b143e62, final layout, Sign-off run 4
-     - e16668b, ECO layout, ECO sign-off run 2
+     - 1de38ef, final layout, Sign-off run 7
+     - 1de38ef, ECO layout, ECO sign-off run 3
    * - ``unakite_lsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of the block in ``func`` mode, one corner a file
-     - b143e62, final layout, Sign-off run 4
-     - e16668b, ECO layout, ECO sign-off run 2
+     - 1de38ef, final layout, Sign-off run 7
+     - 1de38ef, ECO layout, ECO sign-off run 3
    * - ``unakite_lsc.v``
      - the routed gate-level netlist without fill and tap cells
-     - b143e62, final layout, Sign-off run 4
-     - e16668b, ECO layout, ECO sign-off run 2
+     - 1de38ef, final layout, Sign-off run 7
+     - 1de38ef, ECO layout, ECO sign-off run 3
    * - ``unakite_lsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics extracted from the routed block
-     - b143e62, final layout, Sign-off run 4
-     - e16668b, ECO layout, ECO sign-off run 2
+     - 1de38ef, final layout, Sign-off run 7
+     - 1de38ef, ECO layout, ECO sign-off run 3
    * - ``unakite_lsc_func.sdc``, ``unakite_lsc_shift.sdc``
      - constraints of the block by mode, with the port budgets resolved against its registers
-     - b143e62, final layout, Sign-off run 4
-     - e16668b, ECO layout, ECO sign-off run 2
-
-The layouts will be replaced by the signed-off ones, and this table with them.
+     - 1de38ef, final layout, Sign-off run 7
+     - 1de38ef, ECO layout, ECO sign-off run 3
 
 Each Liberty view is written in a session that has only its own corner's cell libraries loaded, besides the macros' typical views. With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip level. The views are written from the ``func`` constraints without their driving cells, so the chip's own drivers are not counted twice. The SDC views keep the block's driving cell (``BUFx4_ASAP7_75t_R``) and its 5 fF output load.
 
@@ -239,7 +237,7 @@ The Liberty views model ``func`` mode only. Scan shift at the chip level is time
 Clock latency and port timing
 -----------------------------
 
-The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views (b143e62), with a 20 ps transition at every input and 5 fF on every output. The ECO views differ from them by at most 1.0 ps.
+The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 7 (1de38ef), with a 20 ps transition at every input and 5 fF on every output. The ECO views of ECO sign-off run 3 differ from them by at most 0.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +247,13 @@ The Liberty views carry the clock insertion of the block from its clock pins to 
      - insertion at TT
      - insertion at FF
    * - ``clk``
-     - 235.9 to 295.5 ps
-     - 181.1 to 224.4 ps
-     - 149.3 to 184.0 ps
+     - 241.4 to 300.6 ps
+     - 182.6 to 226.0 ps
+     - 148.9 to 183.9 ps
    * - ``axi_clk``
-     - 274.6 to 291.2 ps
-     - 202.0 to 214.5 ps
-     - 158.9 to 168.8 ps
+     - 285.2 to 302.4 ps
+     - 210.3 to 223.2 ps
+     - 164.9 to 175.8 ps
 
 The lower figure is the shortest path, which the timer uses in setup, and the higher the longest, used in hold.
 
@@ -270,24 +268,24 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - FF setup, hold
    * - ``req_valid``
      - ``clk``, 500 ps
-     - 216.6, 156.2 ps
-     - 93.7, 110.0 ps
+     - 282.8, 101.9 ps
+     - 114.8, 80.7 ps
    * - ``sch0_rd_issue``
      - ``clk``, 450 ps
-     - -46.4, 139.1 ps
-     - -57.6, 105.9 ps
+     - -45.8, 141.6 ps
+     - -55.7, 104.7 ps
    * - ``dfi0_rddata[0]``
      - ``clk``, 625 ps
-     - 1.7, 110.6 ps
-     - -37.2, 92.4 ps
+     - -37.9, 130.8 ps
+     - -50.2, 101.9 ps
    * - ``ring_in_valid``
      - ``clk``, 600 ps
-     - -29.2, 130.3 ps
-     - -42.7, 107.7 ps
+     - -33.1, 123.0 ps
+     - -42.0, 103.3 ps
    * - ``axi_awvalid``
      - ``axi_clk``, 1000 ps
-     - -69.7, 165.1 ps
-     - -55.2, 108.6 ps
+     - -50.5, 165.8 ps
+     - -49.1, 108.8 ps
 
 .. list-table::
    :header-rows: 1
@@ -298,28 +296,28 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - FF clock-to-output, late and early
    * - ``cpl_valid``
      - ``clk``, 500 ps
-     - 540.7, 502.9 ps
-     - 294.7, 280.3 ps
+     - 491.2, 457.9 ps
+     - 273.7, 260.0 ps
    * - ``sch0_cmd_valid``
      - ``clk``, 450 ps
-     - 549.3, 502.7 ps
-     - 303.7, 286.3 ps
+     - 568.5, 522.7 ps
+     - 311.5, 295.1 ps
    * - ``dfi0_wrdata[0]``
      - ``clk``, 625 ps
-     - 510.6, 488.1 ps
-     - 279.9, 268.7 ps
+     - 523.4, 485.6 ps
+     - 278.9, 267.5 ps
    * - ``ring_out_valid``
      - ``clk``, 600 ps
-     - 423.9, 402.0 ps
-     - 242.5, 233.9 ps
+     - 453.8, 428.4 ps
+     - 251.6, 241.7 ps
    * - ``axi_rdata[0]``
      - ``axi_clk``, 1000 ps
-     - 429.2, 407.4 ps
-     - 233.8, 225.5 ps
+     - 455.2, 431.7 ps
+     - 242.7, 234.5 ps
 
-With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 52 ps of hold slack and 347 ps of setup slack at every corner, in both revisions.
+With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 57 ps of hold slack and 185 ps of setup slack at every corner, in both revisions.
 
-Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads more setup slack on the same layouts.
+Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads more setup slack and less hold slack on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +327,13 @@ Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these
      - hold at FF, read-back
      - setup at SS and hold at FF, sign-off
    * - base
-     - +30.6 ps
-     - +8.2 ps
-     - +43.7 and +7.8 ps (Sign-off run 4)
+     - +34.6 ps
+     - +14.3 ps
+     - +52.2 and +11.4 ps (Sign-off run 7)
    * - ECO
-     - +27.5 ps
-     - +8.6 ps
-     - +43.7 and +8.3 ps (ECO sign-off run 1)
+     - +16.3 ps
+     - +14.3 ps
+     - @@E_SETUP@@ and @@E_HOLD@@ (ECO sign-off run 3)
 
 What is not signed off
 ----------------------

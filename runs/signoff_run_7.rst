@@ -82,3 +82,21 @@ Pictures
 ``runs/placed.png`` is the placement after detailed placement (``make picture PICTURE_DEF=build/pnr/5_detail_place.def UNITS="u_queue u_sched u_completion u_write u_decp u_switch"``), with the queue in orange, the scheduler interface purple, the completion buffer teal, the write path yellow, the paired decoder brown, the switch sequencer blue and the other cells grey. The eight completion macros stand in two columns of two pairs, one group north and one south of the middle, and the map RAM and the counter RAM in the north-west and north-east corners. The queue fills the north-west quarter beside the map RAM, the scheduler interface the south-west corner at the scheduler pins, and the write path and the paired decoder the east half, towards the DFI pins.
 
 ``runs/routed.png`` is the routed layout with every layer, and ``runs/routed_signals.png`` the same layout without the supply nets, with the horizontal layers (M2 pale blue, M4 red, M6 purple) on the left and the vertical ones (M3 pale green, M5 gold, M7 teal) on the right. M6 carries the long east-west buses across the whole middle band, from the request and completion pins on the west edge between the two macro groups to the DFI pins on the east edge, and M4 takes the shorter horizontal runs near both edges and in the south. M7 runs north to south over the middle third, where the ring crosses the block and the macro columns stand, and M5 takes the vertical wiring of the east and west thirds. Wires cross the macros on M5 to M7 only. The north-east corner beside the counter RAM and the south-west corner carry the least wiring. Both pictures are from ``make final`` in the clean checkout of this run.
+
+Read-back of the views
+----------------------
+
+``make views-readback``, run by ``make signoff``, read every view of this layout in fresh sessions: the LEF with the kit's technology LEF, each Liberty view alone in the timer, the netlist with each corner's SPEF and the ``func`` SDC (and the shift SDC at FF), and the GDS. It printed::
+
+    LEF: BLOCK 158.112 x 237.600 um, 3773 signal pins, 2 supply pins, 15 obstructions on LVTN,LVTP,M1,M2,M3,M4,M5,M6,M7,M8,M9,RVTN,RVTP,SLVTN,SLVTP
+    Liberty slow: library unakite_lsc_slow, clock pins axi_clk clk, 7528 arcs
+      insertion of clk: 241.4 ps (shortest) to 300.6 ps (longest)
+    Liberty fast: library unakite_lsc_fast, clock pins axi_clk clk, 7528 arcs
+      insertion of clk: 148.9 ps (shortest) to 183.9 ps (longest)
+    netlist_slow_func: 109688 instances, 115887 nets, 3773 ports; drivers without parasitics: 3590 without loads, 0 with loads, 0 partly; worst setup 34.6 ps, worst hold 28.4 ps
+    netlist_fast_func: 109688 instances, 115887 nets, 3773 ports; drivers without parasitics: 3590 without loads, 0 with loads, 0 partly; worst setup 368.6 ps, worst hold 14.3 ps
+    GDS: top cell unakite_lsc, 158.112 x 237.600 um, 280 cells, empty: fakeram7_256x32 fakeregfile_64x64
+    sessions: lef 1 s, 0 warnings, liberty_slow 1 s, 0 warnings, ... netlist_slow_func 97 s, 30 warnings, ... gds 12 s, 0 warnings
+    READBACK PASS
+
+The 30 warnings of each netlist session are the timer's notes on timing groups from output ports in the kit's cell libraries. They name no view, so the read-back lets them pass. The port timing and clock insertion that the views carry are in the integration notes.
