@@ -74,6 +74,11 @@ for {set round 0} {$round < 20} {incr round} {
 set worst [worst_setup_path]
 write_db $stem.odb
 
+# SLEW AND LOAD
+# The change adds loads to registers of the base, so the limits are read
+# on the extracted wires, and a violation stops the ECO here.
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
 set drc_file [open $stem.drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
 close $drc_file
@@ -81,7 +86,12 @@ set report [open $report_file a]
 puts $report "router_drc_violations $drc_count"
 puts $report "cells_swapped [llength $swapped]"
 puts $report "setup_after_swaps_ps func_slow [format %.1f [expr {[$worst slack] * 1e12}]]"
+puts $report "limit_violations $limit_violations"
 foreach line $swapped {
   puts $report "swapped $line"
 }
 close $report
+if {$limit_violations > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "$limit_violations slew or load violations on the extracted wires"
+}

@@ -242,7 +242,11 @@ foreach n {0 1} {
     lappend count_n [pin_net $flop QN]
     lappend base_next [pin_net $flop D]
   }
-  set return_p [add_cell INVx1 return_$n [list A $return_n($n)]]
+  # The counter's gates read the credit return through a buffer. The
+  # return register drives the base's loads too, and with all of these on
+  # its output its slew came out 372 ps at SS, over the 320 ps limit.
+  set return_late [add_cell BUFx2 return_buffer_$n [list A $return_n($n)]]
+  set return_p [add_cell INVx1 return_$n [list A $return_late]]
 
   # count - 1 and count - 2
   set minus1 [list [lindex $count_n 0]]
@@ -259,7 +263,7 @@ foreach n {0 1} {
   # x2 = count + return - 2, and next for a merged pick
   set x2 {}
   for {set k 0} {$k < 6} {incr k} {
-    lappend x2 [mux x2_${n}_$k $return_p $return_n($n) [lindex $minus1 $k] [lindex $minus2 $k]]
+    lappend x2 [mux x2_${n}_$k $return_p $return_late [lindex $minus1 $k] [lindex $minus2 $k]]
   }
   set x2_above_one [or_of x2_above_one_$n [lrange $x2 1 5]]
   set x2_nonzero [add_cell OR2x2 x2_nonzero_$n [list A $x2_above_one B [lindex $x2 0]]]
@@ -272,11 +276,11 @@ foreach n {0 1} {
   set count_not_full [add_cell OR2x2 count_not_full_${n}_5 [list A $count_not_full B [lindex $count_n 5]]]
   set count_middle [add_cell NOR2x1 count_middle_$n [list A $count_zero B [add_cell INVx1 count_full_$n [list A $count_not_full]]]]
   set minus1_above_one [or_of minus1_above_one_$n [lrange $minus1 1 5]]
-  set above_one_used0 [mux above_one_used0_$n $return_p $return_n($n) $count_middle $count_above_one]
-  set above_one_used1 [mux above_one_used1_$n $return_p $return_n($n) $count_above_one $minus1_above_one]
+  set above_one_used0 [mux above_one_used0_$n $return_p $return_late $count_middle $count_above_one]
+  set above_one_used1 [mux above_one_used1_$n $return_p $return_late $count_above_one $minus1_above_one]
 
   # Bit 0 of count + return - 1 tells which of the two base values next is.
-  set x1_bit0 [add_cell XNOR2x1 x1_bit0_$n [list A [lindex $count_n 0] B $return_n($n)]]
+  set x1_bit0 [add_cell XNOR2x1 x1_bit0_$n [list A [lindex $count_n 0] B $return_late]]
   set x1_bit0_n [add_cell INVx1 x1_bit0_n_$n [list A $x1_bit0]]
   set two_bit0_high [mux two_bit0_high_$n $x1_bit0 $x1_bit0_n $above_one_used1 $above_one_used0]
   set two_bit0_low [mux two_bit0_low_$n $x1_bit0 $x1_bit0_n $above_one_used0 $above_one_used1]
