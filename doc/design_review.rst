@@ -3,7 +3,7 @@ Design review
 
 The architecture plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, covering ordinary operation, limits, errors and mode changes, and the budgets (area and pins against the floorplan, timing across boundaries and corners, clocks and power). They recomputed the budgets and reported only faults they could show with a failing case. The plan was then fixed, with no requirement eased, and the fixes are part of the specification. A second review of the plan found the cases SR-1 to SR-6.
 
-Each serious finding has a bench run, a protocol model, an own check or a flow stage that covers it, and the last column gives its last result with the run and the commit. The sign-off's bench check last ran all twelve runs of the base in Sign-off run 7 (1de38ef), where all pass. Both protocol models were last run at 958499b.
+Each serious finding has a bench run, a protocol model, an own check or a flow stage that covers it, and the last column gives its last result with the run and the commit. The sign-off's bench check last ran all twelve runs of the base in Sign-off run 7 (1de38ef) and of the ECO revision in ECO sign-off run 3 (62a26aa), where all pass. Both protocol models were last run at 958499b.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ Each serious finding has a bench run, a protocol model, an own check or a flow s
      - The ECO changes the merge rule, and the copy write-back is a merged pair too.
      - minor
      - Copy commands pass through the same pick, so the ECO rule covers them. The buddy bit is registered in the base. The two-credit state takes two spare flops, which stand on the clock tree already.
-     - ECO revision, runs ``switch``, ``copy_stress`` and ``two_slot`` pass in ECO sign-off run 2 (00064e6) and at 2d99a71. The sign-off's mutation check has not run since the credits run changed (c668b00)
+     - ECO revision, runs ``switch``, ``copy_stress`` and ``two_slot`` pass in ECO sign-off run 3 (62a26aa), in RTL and at gate level. The mutation check of that run still reports survivor 26 with the credits run of c668b00
    * - DR-18
      - Ring flops reset by ``rst_n`` would drop mesh traffic during a reset of the block alone.
      - minor

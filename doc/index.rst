@@ -11,3 +11,4 @@ Unakite-LSC is the adaptive double-device-correction lockstep controller of one 
    integration
    design_review
    protocol_models
+   release

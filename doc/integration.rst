@@ -19,9 +19,9 @@ The block is delivered in two revisions, one for each revision of the scheduler.
    * - ECO
      - holds a merged pair in two queue slots a subchannel
      - the routed base of 1de38ef changed by the ECO (150 cells added, none moved), built at 1de38ef and judged at 62a26aa
-     - ECO sign-off run 3, @@E_VERDICT@@
+     - ECO sign-off run 3, ``SIGNOFF FAIL``
 
-@@SIGNED@@
+The base is signed off. The ECO revision is not, and what stays open is listed under What is not signed off.
 
 Clocks
 ------
@@ -333,12 +333,12 @@ Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these
    * - ECO
      - +16.3 ps
      - +14.3 ps
-     - @@E_SETUP@@ and @@E_HOLD@@ (ECO sign-off run 3)
+     - +41.7 ps and +11.4 ps (ECO sign-off run 3)
 
 What is not signed off
 ----------------------
 
-Both revisions ended ``SIGNOFF OPEN``, with these items open:
+The base is signed off (Sign-off run 7, ``SIGNOFF PASS``). The ECO revision is not:
 
-- The static IR drop on VSS, in both revisions. The sign-off adds its macro power to each macro's Liberty power, so it judges a 64x64 macro at 6.47 mW and a 256x32 macro at 3.09 mW, where the requirements give 2.0 and 0.8 mW. At that power VSS drops 7.67% (53.7 mV at a completion macro) against the 3% limit. With the requirements' macro power, ``make ir-estimate`` on the same layouts reads 2.53% on VSS and 1.27% on VDD. VDD is within 3% in the sign-off as well.
-- In the ECO revision, 21 of the 18,640 registers that the sign-off's equivalence check compares are left undecided by its prover (syndrome registers of the paired decoder and DFI write data of the encoders). The project's own proof (``make eco-equivalence``) finds the ECO netlist equivalent to the patched RTL, and the sign-off's check of the netlist against that RTL passes.
+- ECO sign-off run 3 failed the electrical check: the credit return register of subchannel 0 drives the loads that the ECO adds at 372 ps of slew against 320 ps. The ECO scripts of commit 68dfea7 buffer those loads, and on that layout the electrical and frozen checks pass in a partial run, but no whole sign-off has run on it.
+- The sign-off's equivalence check of the ECO layout finds no partner for the two ``credit_two`` registers, which the ECO keeps in spare flops of the base, and counts the 514 registers that read them as unmatched. The gate-level simulation of the ECO netlist passes all twelve runs of the revision's bench, but neither the sign-off nor the project's own proof has shown the ECO netlist equal to its patched RTL on this base.

@@ -71,3 +71,42 @@ Run as ``signoff run signoff/unakite_lsc_eco.toml --record -j 8`` on commit 0006
     SIGNOFF OPEN unakite_lsc-eco (not signed off): 27 passed; open: equiv, ir; not applicable: antenna, rebuilt, levels, faults, record
 
 The bench of this run is the one before commit c668b00, so the mutation check reported survivor 26 again. The better test of commit c668b00 was checked only against a copy of the RTL with that one mutant, and the mutation check was not run again.
+
+ECO sign-off run 3
+------------------
+
+The ECO layout on the final base (ECO for the two-slot scheduler, On the final base) was built by ``make eco THREADS=8`` in the clean checkout of Sign-off run 7, at commit 1de38ef. The checkout was then brought to commit 62a26aa, whose frozen table names the cells that the flow gave this base, and ``make eco-signoff THREADS=8 SIGNOFF_FLAGS="--record -j 11"`` found the layout up to date, wrote the views and read them back, ran the revision's bench, the sign-off and the own checks. It took 108 minutes, 102 of them in the sign-off, which ran beside the extra DRC draws. The figures are in runs/signoff.csv under ``unakite_lsc-eco``.
+
+The verdict is ``SIGNOFF FAIL``: 27 checks pass, the electrical check fails, and the equivalence check is open under the row of the pending list. The read-back of the views passed, and every own check passed (``make eco-own-checks``: SLVT 1.8% of 109,824 cells, utilization 51.3%, clock tree within 30 ps, eight scan chains shifted, ring and four-state checks).
+
+Lines from the report::
+
+    PASS  bench        16 of 16 items passed, 300 s
+    PASS  frozen       7 of 7 items passed, 1106 s
+            note: placement: frozen.except allows 4 changes
+    OPEN  equiv        5 of 6 items passed, 1670 s
+            fail registers: 514 of 18611 registers' next states differ from the synthesised netlist: u_queue.credit_count[0][0], ... [open: tool: ...]
+            note: 2 registers of the synthesised netlist have no partner: u_queue.credit_two[0], u_queue.credit_two[1]
+            note: 4 registers of the final netlist have no partner: scan_lockup_7_1, scan_lockup_7_2, spare_flop_0, spare_flop_1
+    PASS  gatesim      24 of 24 items passed, 1712 s
+    PASS  mutants      2 of 2 items passed, 2026 s
+            note: survivor 26 (all): .../eco/src/rtl/lsc_req_queue.sv:785: u_queue.insert_vector[16] stuck at 0 as the condition of 'if (insert_vector[i]) begin', in the logic of u_queue.ready_next
+            note: survivor 28 (all): .../eco/src/rtl/lsc_switch_seq.sv:433: u_switch.g_outstanding[7].decrement[3] stuck at 0 ...
+    FAIL  electrical   11 of 13 items passed, 2183 s
+            fail slew/func/SS: 18 pins over; worst remap18135/C 0.3725 ns (at most 0.32), remap19150/A2 0.3724 ns (at most 0.32)
+            fail slew/shift/SS: 18 pins over; worst remap18135/C 0.3725 ns (at most 0.32), remap19150/A2 0.3724 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 2190 s
+    PASS  drc          3 of 3 items passed, 2203 s
+    PASS  rtl          7 of 7 items passed, 2335 s
+    PASS  ir           2 of 2 items passed, 2749 s
+    PASS  clocks       16 of 16 items passed, 6130 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL unakite_lsc-eco (not signed off): 27 passed; failed: electrical; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS reads +41.7 ps (flow +16.1 ps) and hold at FF +11.4 ps, the static drop 2.85% on VSS and 2.38% on VDD, the power 83.8 mW, and 150 cells are added or moved. The sign-off's drc group passed two more draws of windows on this layout (``--seed 2`` and ``--seed 3``, each with its own ``--out``, at ``-j 2``): 0 violations each, with 98,252 and 101,554 markers of rules that stock blocks break too, in 63 minutes each.
+
+Diagnosis:
+
+- Electrical. The 18 pins over the slew limit are the loads of one net, the QN output of ``u_sched.credit_return[0]``, at 371 to 373 ps against 320. The ECO's counter logic adds ten loads to each credit return register (the return's inverter, six multiplexers of count + return - 2, two of the next > 1 terms and one XNOR), on top of the base's loads and the two availability gates. The ECO now feeds the counter logic through a BUFx2 for each subchannel and counts slew and load violations on the extracted wires at the end of its routing stage, which stops the ECO on one (commit 68dfea7). On the same base that change adds 152 cells, makes 89 flavour swaps and reads setup +18.1 ps and hold +14.3 ps in the flow, with no violation of slew or load, router DRC 0, and the pick loop at +18.1 ps. A partial sign-off run on that layout (``--only electrical,frozen,goals`` with its own ``--out``) passed the electrical check (13 of 13 items) and the frozen check (7 of 7), and its goal of at most 300 cells added or moved read 152; the other goals had no figure in a partial run. No whole sign-off has run on that layout.
+- Equivalence. The sign-off's prover paired the registers by name and behaviour but found no partner for the two ``credit_two`` registers, which the ECO keeps in the base's spare flops, so the 514 registers whose next state reads them (the queue's pick state and the credit counters) count as unmatched, and 170 more are undecided (syndrome registers of the decoders and DFI write data), where runs 1 and 2 left 21 undecided and none unmatched. The gate-level simulation of the same netlist passes all twelve runs of the revision's bench, and the rtl check passes on the patched RTL's synthesis. The own proof gives no answer on this base (ECO for the two-slot scheduler), so the row in the pending list stands with no own check in its place. Naming the spare flops after the RTL's registers in the ECO, which the frozen table would then list, is the next step to try.
+- Mutants. With the better credits run of commit c668b00 the mutation check still reports survivor 26, a request in queue entry 16 that becomes ready a cycle late. A copy of the ECO RTL with this one mutant failed the credits run when it was checked alone (run 1 above), and why the mutation check's runs let it pass was not found. The survivor stands as a listed miss; the check passes with 28 of 30 caught and 20 of 20 in control logic. Survivor 28 cannot be killed, as in the base.

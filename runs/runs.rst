@@ -186,6 +186,26 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,824 routed
      - Sign-off run 7
+   * - ECO on the final base, ECO sign-off run 3 from the same checkout
+     - 62a26aa (ECO layout built at 1de38ef)
+     - ECO whole sign-off, ``SIGNOFF FAIL``
+     - +16.1 routed; sign-off +41.7
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - incremental, 255 nets
+     - 0
+     - 18,845 routed
+     - ECO sign-off runs; ECO for the two-slot scheduler
+   * - ECO with the credit return buffered
+     - 68dfea7
+     - ECO routed, partial sign-off (electrical, frozen)
+     - +18.1 routed
+     - 0
+     - +14.3 at FF
+     - incremental, 257 nets
+     - 0
+     - 18,845 routed
+     - ECO sign-off runs
    * - bench with the simulator's switch for its fault 1357
      - 272af30
      - RTL simulation, twelve runs of each revision

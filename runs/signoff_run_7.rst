@@ -72,7 +72,7 @@ The resized delay cell changed nothing else that the sign-off reports beyond the
 What was not checked
 --------------------
 
-- The DRC ran on the default draw of 77 of the 384 windows. The two other draws of Sign-off run 6 were made on the layout of 0185978, which differs from this one by one resized cell and two routed nets, and were not repeated here.
+- The DRC ran on the default draw of 77 of the 384 windows. Two more draws on this layout (``--seed 2`` and ``--seed 3``, each with its own ``--out``, at ``-j 3``, beside ECO sign-off run 3) passed with 0 violations, and 97,834 and 101,509 markers of rules that stock blocks break too, in 42 minutes each. Which windows the draws share was not worked out.
 - The sign-off's rtl check rests 244 of 58,947 compare points on 64 random runs of 20,000 cycles rather than on a proof: 96 syndrome registers of ``u_decp``, 128 bits of DFI write data of ``u_write``, 16 of ``u_errors.lost_count`` and 4 syndrome registers of ``u_dec0``. Its equiv check proves the layout equal to the synthesized netlist in full.
 - The SRAM macros have typical Liberty only, so every figure of a macro path is an estimate.
 
