@@ -238,6 +238,7 @@ What was not done
 
 - The ECO moved no cell, but fill cells were split to make room (84 pieces on the final base), and the fill of the base is not kept cell for cell.
 - The names of the two removed gates and of the two tie cells come from the base's flow, so the frozen table lists them by name and must follow each new base, as it did for the final base.
+- The ECO layout judged in ECO sign-off run 3 is the one described under On the final base, without the two credit-return buffers of commit 68dfea7 (ECO sign-off runs). The layout with them, 152 cells added, has had a partial sign-off only.
 - ``make eco-equivalence`` gives no answer on the final base, so the ECO netlist of the released layout is not proved equal to the patched RTL by the own proof.
 - ``make eco-equivalence-selftest`` fails: the checker finds the planted fault ``credit_and_return`` (NOT EQUIVALENT) but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``. The proof covers ``test_mode`` at 0 only.
 
