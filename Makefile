@@ -439,12 +439,14 @@ $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json $(SYNTH_INPUTS)
 # without the layout steps.
 ECO_NETLIST ?= $(ECO_PNR)/eco_3_final.v
 
-# The change keeps credit_two in two spare flops of the base, and the proof is
-# told where. It holds test_mode at 0, the mission mode: with test_mode free,
-# the proof ran out of time on the AXI registers, whose resets test_mode
-# bypasses. Scan and test mode are left to the scan shift check.
+# The change keeps credit_two in two spare flops of the base, renamed after
+# the synthesised registers, so the proof pairs them by name. It holds
+# test_mode at 0, the mission mode: with test_mode free, the proof ran out of
+# time on the AXI registers, whose resets test_mode bypasses. Scan and test
+# mode are left to the scan shift check. ECO_MOVED may point registers of the
+# synthesis at other cells of the netlist (RTL/NAME=CELL).
 ECO_HELD = test_mode=0
-ECO_MOVED = u_queue/credit_two[0]=spare_flop_0 u_queue/credit_two[1]=spare_flop_1
+ECO_MOVED =
 
 eco-equivalence: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
 	$(call prove_equal,$(ECO_NETLIST),$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json,$(ECO_HELD),$(ECO_MOVED))

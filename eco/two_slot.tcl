@@ -1,7 +1,7 @@
 # REGISTERS
 # The registers that the change reads or writes, by their RTL names. The
-# spare flops beside the queue become the two new credit registers and keep
-# their names, so that the base layout loses no cell.
+# spare flops beside the queue become the two new credit registers, renamed
+# after them, so that the base layout loses no cell.
 set registers [dict create]
 # The database escapes the brackets of bit indices.
 foreach inst [$block getInsts] {
@@ -149,6 +149,18 @@ foreach n {0 1} {
   }
   incr spare_index
   set two_flop($n) $spare
+  # The spare takes the name that synthesis gives the RTL's credit_two
+  # register (the credit_nonzero register's name with the field's name
+  # changed), so that an equivalence check pairs the two by name.
+  set nonzero_name [[register "u_queue.credit_nonzero\[$n\]"] getName]
+  set two_name [string map {credit_nonzero credit_two} $nonzero_name]
+  if {$two_name eq $nonzero_name || [$block findInst $two_name] ne "NULL"} {
+    error "no free name for credit_two\[$n\] from $nonzero_name"
+  }
+  if {![$spare rename $two_name]} {
+    error "spare_flop_[expr {$spare_index - 1}] could not be renamed $two_name"
+  }
+  puts $report "credit_two_register $n [$spare getName]"
   set two_n($n) [odb::dbNet_create $block eco_credit_two_${n}_n]
   [$spare findITerm QN] connect $two_n($n)
   lappend touched_nets [$two_n($n) getName]

@@ -4,7 +4,7 @@
 # and rank bits) are written at insertion and read by the pick, so they
 # start paths but end none. The occupancy and the device of a converted
 # entry follow the pick and end paths only. The ECO revision holds
-# credit_two in two spare flops, which keep their own names.
+# credit_two in two spare flops of the base, renamed after the register.
 set loop_groups {
   oldest          both  {^u_queue\.oldest\[}
   oldest_half     both  {^u_queue\.oldest_half[01]\[}
@@ -13,7 +13,7 @@ set loop_groups {
   entry_state     both  {^u_queue\.entry_(valid|blocked|paired)\[}
   credit_count    both  {^u_queue\.credit_count\[}
   credit_nonzero  both  {^u_queue\.credit_nonzero\[}
-  credit_two      both  {^spare_flop_[01]$}
+  credit_two      both  {^(spare_flop_[01]$|u_queue\.credit_two\[)}
   age_pair_matrix start {^u_queue\.g_matrix_row\[}
   entry_fields    start {^u_queue\.g_(request|copy)_entry\[[0-9]+\]\.(half|write|rank)}
   occupied        end   {^u_queue\.occupied\[}
