@@ -37,6 +37,7 @@ if {$queue_depth == 0} {
 puts $report "queue_entries $queue_depth"
 
 set dead_candidates {}
+set availability_gates {}
 set removed_insts {}
 set touched_nets {}
 
@@ -195,14 +196,71 @@ foreach n {0 1} {
   if {[string match AND2* $gate_master]} {
     set unavailable [add_cell OAI21x1_SL unavailable_$n [list A1 $no_merge A2 $two_available($n) B $base_available]]
     set moved [move_loads $gate_out $unavailable $new_cells]
+    set unavailable_of($n) $unavailable
   } elseif {[string match NAND2* $gate_master]} {
     set available [add_cell OA21x2_SL available_$n [list A1 $no_merge A2 $two_available($n) B $base_available]]
     set moved [move_loads $gate_out $available $new_cells]
+    set available_of($n) $available
   } else {
     error "[$gate getName] ($gate_master) is not an AND2 or NAND2 of the credit registers"
   }
   lappend dead_candidates $gate
+  lappend availability_gates $gate
   puts $report "availability_gate $n [$gate getName] $gate_master loads_moved $moved"
+}
+
+# AVAILABILITY IN OTHER GATES
+# Synthesis also folded the base availability into other gates of the pick
+# (the half picks), as the two registers' complements in one AND term, which
+# is the subchannel's unavailability. Each such pair of pins now reads the
+# new unavailability on both pins, so that every use of the availability in
+# the pick takes the revision's, as the patched RTL has it in all states.
+# Gates that read only one of the two (the credit arithmetic) keep it.
+proc and_term_pins {master pin_a pin_b} {
+  if {[regexp {^N?AND[0-9]} $master]} {
+    return [expr {[regexp {^[A-Z]$} $pin_a] && [regexp {^[A-Z]$} $pin_b]}]
+  }
+  if {[regexp {^AOI?[0-9]} $master]} {
+    return [expr {[regexp {^([A-Z])[0-9]$} $pin_a -> letter_a] && [regexp {^([A-Z])[0-9]$} $pin_b -> letter_b] \
+                  && $letter_a eq $letter_b}]
+  }
+  return 0
+}
+foreach n {0 1} {
+  set rewired 0
+  foreach iterm [$nonzero_n($n) getITerms] {
+    set inst [$iterm getInst]
+    set pin_a [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin_a eq "SI" || [lsearch -exact $new_cells $inst] >= 0
+        || [lsearch -exact $availability_gates $inst] >= 0} {
+      continue
+    }
+    set pair ""
+    foreach other [$return_n($n) getITerms] {
+      if {[$other getInst] eq $inst} {
+        set pair $other
+      }
+    }
+    if {$pair eq ""} {
+      error "[$inst getName] reads credit_nonzero\[$n\] without the credit return"
+    }
+    set master [[$inst getMaster] getName]
+    set pin_b [[$pair getMTerm] getName]
+    if {![and_term_pins $master $pin_a $pin_b]} {
+      error "[$inst getName] ($master) reads the credit registers of subchannel $n on $pin_a and $pin_b, not in one AND term"
+    }
+    if {![info exists unavailable_of($n)]} {
+      set unavailable_of($n) [add_cell INVx1_SL unavailable_$n [list A $available_of($n)]]
+    }
+    foreach term [list $iterm $pair] {
+      $term disconnect
+      $term connect $unavailable_of($n)
+    }
+    lappend touched_nets [$nonzero_n($n) getName] [$return_n($n) getName] [$unavailable_of($n) getName]
+    puts $report "availability_term $n [$inst getName] $master $pin_a $pin_b"
+    incr rewired
+  }
+  puts $report "availability_terms $n $rewired"
 }
 
 # MERGED PICK
