@@ -382,13 +382,14 @@ The base RTL implements the current scheduler only. The ECO revision is made fro
 The layout of the revision is the routed base changed by a script (``make eco``), with the cells, places and clock tree of the base kept:
 
 - The pick reads the credits through one gate a subchannel. The script finds it by its inputs, the ``credit_nonzero`` and ``credit_return`` registers, and moves its loads to the new availability, available & (no merge | two available).
+- Synthesis also folded the availability into other gates of the pick (the half picks), as the two registers' complements in one AND term. The script finds each such pair of pins and gives both the new unavailability, so that every use of the availability takes the revision's in every state, as in the patched RTL, and not only in the states that the queue reaches.
 - Whether the oldest entry merges is an OR over the 24 entries of oldest, paired and has-buddy, built as a tree of one-stage SLVT gates on the registers' QN outputs. It adds about 120 ps to the pick's path through the credits, whose slack in the base was 158 ps at SS.
 - Each credit counter's next value comes from early values of the counter (count + return - 2 for a merged pick, and next > 1 for either count of used credits), chosen by the late signals in one gate, so that the counter's own path grows by one gate.
-- Two of the four spare flops become ``credit_two``. They keep their names and their leaf of the clock tree.
+- Two of the four spare flops become ``credit_two``. They keep their places and their leaf of the clock tree, and take the names that synthesis gives the RTL's ``credit_two`` registers, so that an equivalence check pairs them by name.
 - Each new cell takes the place of fill in the nearest stretch that is wide enough, so that no cell of the base moves. Only the nets that the change touches lose their wires and are routed again.
 - On the extracted wires, the cells of the worst setup path take the SLVT flavour, which keeps footprint and wires, until every path meets 15 ps. Clock tree cells are left out.
 
-The revision has its own sign-off configuration, with the same locked limits, the routed base frozen (ports, pins, outline, clock tree and placement, with the four cells that the change removes listed) and a goal of at most 300 cells added or moved. Its netlist is proved equivalent to the patched RTL (``make eco-equivalence``).
+The revision has its own sign-off configuration, with the same locked limits, the routed base frozen (ports, pins, outline, clock tree and placement, with the four cells that the change removes and the two renamed spare flops listed) and a goal of at most 300 cells added or moved. Its netlist is proved equivalent to the patched RTL (``make eco-equivalence``).
 
 RTL freeze
 ----------
