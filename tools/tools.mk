@@ -34,3 +34,11 @@ prove_equal = python3 tools/eqcheck/run_job.py --netlist $(1) --synth $(2) --wor
 # The same proof on a planted fault, which passes only when the checker finds
 # the difference. Same arguments as prove_equal.
 prove_different = $(call prove_equal,$(1),$(2),$(3),$(4),$(5),$(6)) --expect different
+
+# A layout netlist against a gate-level golden (such as the synthesis of the
+# same RTL), register by register. LIBRARIES is a file that lists the Liberty
+# views, and LOCKUPS are patterns of scan lockup latches that feed only SI pins.
+# $(call prove_netlists_equal,GOLDEN,NETLIST,LIBRARIES,WORK_DIR[,HELD_INPUTS[,LOCKUPS]])
+prove_netlists_equal = python3 tools/eqcheck/netlists_job.py --golden $(1) --netlist $(2) --libraries $(3) \
+  --work $(4) --threads $(THREADS) $(addprefix --hold ,$(5)) $(foreach lockup,$(6),--cut-lockup '$(lockup)')
+prove_netlists_different = $(call prove_netlists_equal,$(1),$(2),$(3),$(4),$(5),$(6)) --expect different
