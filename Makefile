@@ -29,7 +29,8 @@ ECO_CI_GROUPS ?= design,bench
         eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before \
         views-readback eco-views-readback views-readback-selftest \
         pick-loop-path eco-pick-loop-path \
-        eco-equivalence-selftest eco-check-selftest
+        eco-equivalence-selftest eco-check-selftest eco-equivalence-synthesis eco-equivalence-layout \
+        eco-equivalence-rtl eco-equivalence-layout-case eco-equivalence-chain-selftest
 
 all: global_route
 
@@ -448,7 +449,23 @@ ECO_NETLIST ?= $(ECO_PNR)/eco_3_final.v
 ECO_HELD = test_mode=0
 ECO_MOVED =
 
-eco-equivalence: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
+# The proof goes in two steps: the synthesis of the patched RTL against that
+# RTL, and the ECO layout's netlist against that synthesis, register by
+# register. The scan lockup latches, which only the layout has, feed only SI
+# pins, which no flop reads with scan_en at 0.
+ECO_LOCKUPS = scan_lockup_*
+
+eco-equivalence: eco-equivalence-synthesis eco-equivalence-layout
+
+eco-equivalence-synthesis: $(ECO)/synth/unakite_lsc.v
+	$(call prove_equal,$(ECO)/synth/unakite_lsc.v,$(ECO)/synth,$(ECO)/equivalence_synthesis,$(ECO_SOURCES)/design.json,$(ECO_HELD))
+
+eco-equivalence-layout: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
+	$(call prove_netlists_equal,$(ECO)/synth/unakite_lsc.v,$(ECO_NETLIST),$(ECO)/synth/libraries.txt,$(ECO)/equivalence_layout,$(ECO_HELD),$(ECO_LOCKUPS))
+
+# The ECO netlist directly against the patched RTL. It gives no answer on the
+# final base, and stays as a listed miss.
+eco-equivalence-rtl: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
 	$(call prove_equal,$(ECO_NETLIST),$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json,$(ECO_HELD),$(ECO_MOVED))
 
 eco-pick-loop-path: $(ECO_PNR)/eco_3_final.odb
@@ -650,9 +667,29 @@ eco-equivalence-case-%: $(ECO_NETLIST) $(ECO)/case_%/synth/unakite_lsc.v
 
 eco-equivalence-selftest: $(addprefix eco-equivalence-case-,$(ECO_CASES))
 
+# The two steps of make eco-equivalence on their bad inputs: the synthesis of
+# the correct patched RTL against each faulty RTL, and a copy of the ECO
+# netlist with one gate changed against the synthesis. A lockup pattern that
+# names a gate must stop the layout step.
+eco-equivalence-synthesis-case-%: $(ECO)/synth/unakite_lsc.v $(ECO)/case_%/synth/unakite_lsc.v
+	$(call prove_different,$(ECO)/synth/unakite_lsc.v,$(ECO)/case_$*/synth,$(ECO)/case_$*/equivalence_synthesis,$(ECO)/case_$*/src/design.json,$(ECO_HELD))
+
+ECO_LAYOUT_CASE = $(ECO)/layout_case
+
+eco-equivalence-layout-case: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v tests/cases/eco_layout/two_available_inverted.sed
+	@mkdir -p $(ECO_LAYOUT_CASE)
+	sed -f tests/cases/eco_layout/two_available_inverted.sed $(ECO_NETLIST) > $(ECO_LAYOUT_CASE)/net.v
+	! cmp -s $(ECO_NETLIST) $(ECO_LAYOUT_CASE)/net.v
+	$(call prove_netlists_different,$(ECO)/synth/unakite_lsc.v,$(ECO_LAYOUT_CASE)/net.v,$(ECO)/synth/libraries.txt,$(ECO_LAYOUT_CASE)/equivalence,$(ECO_HELD),$(ECO_LOCKUPS))
+	! $(call prove_netlists_equal,$(ECO)/synth/unakite_lsc.v,$(ECO_NETLIST),$(ECO)/synth/libraries.txt,$(ECO_LAYOUT_CASE)/guard,$(ECO_HELD),eco_two_available_0) \
+	  > $(ECO_LAYOUT_CASE)/guard.log 2>&1
+	grep -q "eco_two_available_0 .* is not a latch" $(ECO_LAYOUT_CASE)/guard.log
+
+eco-equivalence-chain-selftest: $(addprefix eco-equivalence-synthesis-case-,$(ECO_CASES)) eco-equivalence-layout-case
+
 # The bad inputs of the ECO's checks. They need the ECO netlist, so they run
-# with the ECO layout and not in CI.
-eco-check-selftest: eco-equivalence-selftest
+# with the ECO layout and not in CI. The direct proof's cases still fail.
+eco-check-selftest: eco-equivalence-chain-selftest eco-equivalence-selftest
 	@echo "every ECO check failed on its bad input"
 
 # SIGN-OFF
