@@ -233,14 +233,105 @@ The pick loop on the routed ECO layout (``make eco-pick-loop-path``, timed as fo
 
 The loop meets setup with 20.4 ps to spare, 5.8 ps less than in the base. In this revision ``has_buddy`` decides whether the oldest entry merges and so which credits it needs, and paths from it now end in the loop's registers (46.6 ps). The new ``credit_two`` flops start and end paths with 43.0 and 74.4 ps. The figures are the flow's timer on the flow's extraction; the sign-off's setup audit of the layout is in ECO sign-off run 3.
 
+The credit registers paired by name
+-----------------------------------
+
+ECO sign-off run 3 found no partner for the two ``credit_two`` registers of the patched RTL's synthesis in the ECO layout, where they were the spare flops ``spare_flop_0`` and ``spare_flop_1``. Commit e039201 gives the two spare flops, in place and on their clock-tree leaf, the names that synthesis gives the RTL's registers, ``u_queue.credit_two[0]$_SDFF_PP0_`` and ``[1]``, taken from the ``credit_nonzero`` registers' names. The frozen table lists the old and the new names, since the frozen check counts a renamed flop as removed and added.
+
+The sign-off's frozen and equivalence checks, run alone on that layout (``--only frozen,equiv``), then paired every register and found a real difference: 347 registers' next states differed from the synthesised netlist, the queue's pick state and both credit counters among them. The base's synthesis had folded the credit availability into two more gates of the pick, the half picks (``remap18135``, an AND3, and ``remap19150``, an AO21), which read the two credit registers of subchannel 0 as one AND term, the subchannel's unavailability. The ECO had moved the loads of the availability gate only, so these two gates still saw the base's availability. The patched RTL gives the half picks the revision's availability in every state. In the states that the queue reaches the two agree, since an oldest entry that merges is never one that goes alone in a half pick, which is why the twelve bench runs and the gate-level simulation passed; but the netlist was not the RTL's function.
+
+Commit 671ba71 finds every base gate that reads both credit registers of a subchannel in one AND term (AND gates, and the A or B pins of AO and AOI gates; any other form stops the script) and gives both pins the new unavailability. Both availability gates of this base are NAND2 gates, so subchannel 0's unavailability is one new inverter of the new availability::
+
+    credit_two_register 0 u_queue.credit_two\[0\]$_SDFF_PP0_
+    credit_two_register 1 u_queue.credit_two\[1\]$_SDFF_PP0_
+    availability_gate 0 remap18134 NAND2x1_ASAP7_75t_R loads_moved 2
+    availability_gate 1 _17230_ NAND2x2_ASAP7_75t_R loads_moved 4
+    availability_term 0 remap18135 AND3x1_ASAP7_75t_L B C
+    availability_term 0 remap19150 AO21x2_ASAP7_75t_L A1 A2
+    availability_terms 0 2
+    availability_terms 1 0
+    cells_added 153
+    cells_removed 4
+    placed 153 farthest_um 2.94
+    fill_pieces_added 87
+    nets_rerouted 258
+    setup_wns_ps func_slow -31.4
+    router_drc_violations 0
+    cells_swapped 134
+    setup_after_swaps_ps func_slow 16.9
+    limit_violations 0
+
+On that layout (``make eco THREADS=8``, commit 671ba71 on the base of 1de38ef, whose flow is unchanged since), the partial sign-off run ``--only frozen,equiv,rtl`` gave:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 514 s
+            note: clock_tree: frozen.except allows 4 changes
+            note: placement: frozen.except allows 6 changes
+    PASS  rtl          7 of 7 items passed, 1265 s
+            note: not a full proof: 244 of 58953 compare points rest on 20000 random cycles (u_dec0.first_syndromes[11], ...)
+    OPEN  equiv        5 of 6 items passed, 1944 s
+            error registers: 21 of 18613 registers' next states are undecided: u_decp.syndrome_values[113], ...
+
+No register differs and none is without partner. The 21 undecided registers are 14 bits of ``u_decp.syndrome_values`` and 7 of ``u_write.dfi1_wrdata``, ends of XOR trees in units that the patch does not touch, where the flat synthesis of the patched RTL maps the trees unlike the base's synthesis that the layout keeps. The check's second round of search (a conflict limit of 50,000) ran 24 minutes on them. This stays in the pending list as a ``tool:`` row, with the own proof below in its place.
+
+``make eco-equivalence`` now proves the same in two steps, each with eqcheck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - job
+     - wall time at 4 threads
+     - result
+   * - synthesis of the patched RTL against that RTL
+     - mode replace, with the hints of that synthesis, ``test_mode`` held at 0
+     - 81 s
+     - EQUIVALENT, 3,850 compare points
+   * - ECO layout's netlist against that synthesis
+     - mode strict, register by register, ``test_mode`` held at 0, the two scan lockup latches taken as 0 after the check that they feed only ``SI`` pins
+     - 20 s
+     - EQUIVALENT, 18,855 registers paired, 41,072 compare points; only the two tied spare flops without partner
+
+The direct proof of the ECO netlist against the patched RTL (``make eco-equivalence-rtl``) still ends without an answer on this base (no relation of the registers found, the same ``u_regs`` suspects), and stays as a listed miss together with ``make eco-equivalence-selftest``, its three planted-fault cases.
+
+The bad inputs of the two steps (``make eco-equivalence-chain-selftest``): a copy of the ECO netlist whose ``eco_two_available_0`` is an AOI21 in place of an OAI21 (``tests/cases/eco_layout/two_available_inverted.sed``) ended ``NOT-EQUIVALENT`` against the synthesis in 11 s, with 16 differences, the first at ``u_sched.command_id[0]`` in frame 1; the layout step named with a gate in place of a lockup latch stops before the proof (``is not a latch``). The three planted-fault RTLs of ``tests/cases/eco/``, each proved against the synthesis of the correct patched RTL with the hints of its own synthesis, all ended ``NOT-EQUIVALENT`` at 4 threads, where the direct proof against the ECO netlist left two of them undecided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - wall time
+     - first difference
+   * - ``credit_and_return``
+     - 575 s
+     - ``sch0_cmd_valid``
+   * - ``credit_two_at_one``
+     - 1,067 s
+     - ``sch0_cmd_bc8``
+   * - ``merged_on_one_credit``
+     - 511 s
+     - ``sch0_cmd_bank[2]``
+
+``make eco-equivalence-chain-selftest`` passed with all four bad inputs (commit 9cdafcb, on the layout of 671ba71).
+
+The pick loop on this layout (``make eco-pick-loop-path``)::
+
+    pick_loop_slack_ps 16.9
+    pick_loop_startpoint u_queue.entry_paired[4]$_SDFF_PP0_
+    pick_loop_endpoint u_queue.oldest_half0[22]$_SDFF_PP0_
+    pick_loop_cells 25
+    pick_loop_data_delay_ps 1143.5
+
+The worst path of the loop now runs through the new unavailability into the half picks (``oldest_half0``), with 16.9 ps to spare, 3.5 ps less than before. By group, paths from ``credit_two`` have 47.8 ps and paths into it 62.6 ps, and paths into the credit counters 51.7 ps.
+
 What was not done
 -----------------
 
-- The ECO moved no cell, but fill cells were split to make room (84 pieces on the final base), and the fill of the base is not kept cell for cell.
+- The ECO moved no cell, but fill cells were split to make room (87 pieces on the final base), and the fill of the base is not kept cell for cell.
 - The names of the two removed gates and of the two tie cells come from the base's flow, so the frozen table lists them by name and must follow each new base, as it did for the final base.
-- The ECO layout judged in ECO sign-off run 3 is the one described under On the final base, without the two credit-return buffers of commit 68dfea7 (ECO sign-off runs). The layout with them, 152 cells added, has had a partial sign-off only.
-- ``make eco-equivalence`` gives no answer on the final base, so the ECO netlist of the released layout is not proved equal to the patched RTL by the own proof.
-- ``make eco-equivalence-selftest`` fails: the checker finds the planted fault ``credit_and_return`` (NOT EQUIVALENT) but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``. The proof covers ``test_mode`` at 0 only.
+- The sign-off's equivalence check leaves 21 registers undecided (above); the own proof in two steps stands in for them.
+- ``make eco-equivalence-rtl``, the direct proof against the patched RTL, gives no answer on the final base, and ``make eco-equivalence-selftest`` fails: the checker finds the planted fault ``credit_and_return`` (NOT EQUIVALENT) but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``. The proofs cover ``test_mode`` at 0 only.
 
 Trace comparison against the reference model
 --------------------------------------------
