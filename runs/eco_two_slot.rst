@@ -313,7 +313,7 @@ The bad inputs of the two steps (``make eco-equivalence-chain-selftest``): a cop
      - 511 s
      - ``sch0_cmd_bank[2]``
 
-``make eco-equivalence-chain-selftest`` passed with all four bad inputs (commit 6a3a21d, on the layout of 671ba71).
+``make eco-equivalence-chain-selftest`` passed with all four bad inputs (commit b04e74f, on the layout of 671ba71).
 
 The pick loop on this layout (``make eco-pick-loop-path``)::
 
