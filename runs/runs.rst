@@ -206,6 +206,26 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,845 routed
      - ECO sign-off runs
+   * - ECO with the credit registers paired by name and the half picks' availability terms
+     - 671ba71
+     - ECO routed, partial sign-off (frozen, equiv, rtl)
+     - +16.9 routed
+     - 0
+     - +14.3 at FF
+     - incremental, 258 nets
+     - 0
+     - 18,845 routed
+     - ECO for the two-slot scheduler, The credit registers paired by name
+   * - release run of the base, sign-off run 8 from a clean checkout with ``--release``
+     - cdbb4b1
+     - GDS, whole sign-off, ``SIGNOFF PASS`` with the release bars
+     - +26.2 routed; sign-off +52.2
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - 295 and 299 tracks, no edge short
+     - 0
+     - 18,824 routed
+     - Sign-off run 8, the release run of the base
    * - bench with the simulator's switch for its fault 1357
      - 272af30
      - RTL simulation, twelve runs of each revision
