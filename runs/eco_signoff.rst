@@ -110,3 +110,83 @@ Diagnosis:
 - Electrical. The 18 pins over the slew limit are the loads of one net, the QN output of ``u_sched.credit_return[0]``, at 371 to 373 ps against 320. The ECO's counter logic adds ten loads to each credit return register (the return's inverter, six multiplexers of count + return - 2, two of the next > 1 terms and one XNOR), on top of the base's loads and the two availability gates. The ECO now feeds the counter logic through a BUFx2 for each subchannel and counts slew and load violations on the extracted wires at the end of its routing stage, which stops the ECO on one (commit 68dfea7). On the same base that change adds 152 cells, makes 89 flavour swaps and reads setup +18.1 ps and hold +14.3 ps in the flow, with no violation of slew or load, router DRC 0, and the pick loop at +18.1 ps. A partial sign-off run on that layout (``--only electrical,frozen,goals`` with its own ``--out``) passed the electrical check (13 of 13 items) and the frozen check (7 of 7), and its goal of at most 300 cells added or moved read 152; the other goals had no figure in a partial run. No whole sign-off has run on that layout.
 - Equivalence. The sign-off's prover paired the registers by name and behaviour but found no partner for the two ``credit_two`` registers, which the ECO keeps in the base's spare flops, so the 514 registers whose next state reads them (the queue's pick state and the credit counters) count as unmatched, and 170 more are undecided (syndrome registers of the decoders and DFI write data), where runs 1 and 2 left 21 undecided and none unmatched. The gate-level simulation of the same netlist passes all twelve runs of the revision's bench, and the rtl check passes on the patched RTL's synthesis. The own proof gives no answer on this base (ECO for the two-slot scheduler), so the row in the pending list stands with no own check in its place. Naming the spare flops after the RTL's registers in the ECO, which the frozen table would then list, is the next step to try.
 - Mutants. With the better credits run of commit c668b00 the mutation check still reports survivor 26, a request in queue entry 16 that becomes ready a cycle late. A copy of the ECO RTL with this one mutant failed the credits run when it was checked alone (run 1 above), and why the mutation check's runs let it pass was not found. The survivor stands as a listed miss; the check passes with 28 of 30 caught and 20 of 20 in control logic. Survivor 28 cannot be killed, as in the base.
+
+ECO sign-off run 4
+------------------
+
+The whole sign-off of the ECO layout of commit 671ba71, whose spare flops carry the names of the ``credit_two`` registers and whose half picks read the revision's availability (ECO for the two-slot scheduler, The credit registers paired by name). It was run in the clean checkout of Sign-off run 8, brought from cdbb4b1 to 4487d7d once that run had ended, as ``make eco-signoff THREADS=8 SIGNOFF_FLAGS="--record -j 11"``, which built the ECO layout on the base of that run, its views and the synthesis of the patched RTL, read the views back, ran the revision's bench, the sign-off and then the own checks. It took 116 minutes (about 105 of them in the sign-off). The ECO layout came out identical byte for byte to the one of the partial runs at 671ba71, and the figures are in runs/signoff.csv under ``unakite_lsc-eco``.
+
+The verdict is ``SIGNOFF OPEN``: 28 checks pass, the equivalence check is open under the ``tool:`` row of the pending list, and five have nothing to judge (antenna, rebuilt, levels, faults, record). ``make eco-signoff`` exited 0: the read-back of the views passed, and every own check passed (``make eco-own-checks``: SLVT 1.8% of 109,827 cells, utilization 51.3%, 15,358 of 18,613 flops gated, clock tree within 30 ps, eight scan chains shifted, ring and four-state checks).
+
+Lines from the report::
+
+    PASS  bench        16 of 16 items passed, 269 s
+    PASS  coverage     3 of 3 items passed, 633 s
+    PASS  frozen       7 of 7 items passed, 948 s
+            note: clock_tree: frozen.except allows 4 changes
+            note: placement: frozen.except allows 6 changes
+    PASS  gatesim      24 of 24 items passed, 1502 s
+    PASS  rtl          7 of 7 items passed, 2167 s
+            note: not a full proof: 244 of 58953 compare points rest on 20000 random cycles (u_dec0.first_syndromes[11], ...)
+    PASS  electrical   13 of 13 items passed, 2209 s
+    PASS  slack        36 of 36 items passed, 2216 s
+    PASS  mutants      2 of 2 items passed, 2264 s
+            note: survivor 26 (all): .../eco/src/rtl/lsc_req_queue.sv:785: u_queue.insert_vector[16] stuck at 0 as the condition of 'if (insert_vector[i]) begin', in the logic of u_queue.ready_next
+            note: survivor 28 (all): .../eco/src/rtl/lsc_switch_seq.sv:433: u_switch.g_outstanding[7].decrement[3] stuck at 0 ...
+    PASS  drc          3 of 3 items passed, 2296 s
+    OPEN  equiv        5 of 6 items passed, 2641 s
+            error registers: 21 of 18613 registers' next states are undecided: u_decp.syndrome_values[113], ... [open: tool: ...]
+    PASS  ir           2 of 2 items passed, 2782 s
+    PASS  routing      6 of 6 items passed, 3680 s
+    PASS  clocks       16 of 16 items passed, 6260 s
+    PASS  sdc          21 of 21 items passed, 6275 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN unakite_lsc-eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, Sign-off run 8
+     - ECO, ECO sign-off run 3
+     - ECO, ECO sign-off run 4
+   * - setup at SS, ``func`` (flow)
+     - +52.2 ps (+26.2)
+     - +41.7 ps (+16.1)
+     - +52.1 ps (+16.9), ``u_queue.entry_paired[4]`` to ``u_queue.oldest_half0[22]``
+   * - hold at FF
+     - +11.4 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - slew and load
+     - no pin over
+     - 18 pins over
+     - no pin over
+   * - static drop, VDD and VSS
+     - 2.38% and 2.85%
+     - 2.38% and 2.85%
+     - 2.38% and 2.85%
+   * - cells added or moved (goal at most 300)
+     -
+     - 150
+     - 155 (153 new cells and the two renamed spare flops), 6 removed, 134 resized
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - equivalence, registers undecided or unmatched
+     - none
+     - 514 unmatched, 170 undecided
+     - 21 undecided, none different
+   * - power at the workload
+     - 83.8 mW
+     - 83.8 mW
+     - 83.8 mW
+
+The sign-off's DRC passed two more draws of windows on this ECO layout (``--seed 2`` and ``--seed 3``, each with its own ``--out``, at ``-j 2``, on the identical layout of 671ba71 beside Sign-off run 8): 0 violations each, with 98,161 and 101,615 markers of rules that stock blocks break too.
+
+Diagnosis:
+
+- Electrical. The credit return registers now drive the ECO's counter logic through one buffer each (commit 68dfea7), and no pin is over its slew or load limit.
+- Equivalence. With the spare flops named after the registers, the check pairs every register, and no next state differs. It leaves 21 registers undecided against the synthesis of the patched RTL: 14 bits of ``u_decp.syndrome_values`` and 7 of ``u_write.dfi1_wrdata``, ends of XOR trees in units that the patch does not touch, which the flat synthesis of the patched RTL maps unlike the base's synthesis that the ECO layout keeps. This is the ``tool:`` row of the pending list. The own proof ``make eco-equivalence`` stands in for it and passes on this layout: the ECO layout's netlist equals the same synthesis register by register, and that synthesis equals the patched RTL.
+- Mutants. Survivor 28 cannot be killed, as in the base. Survivor 26 is the mutant as the check draws it, which changes only ``ready_next`` of entry 16 in the cycle that a request enters it, so that the entry's ``ready`` bit comes a cycle late. In the queue ``ready`` gates only the buddy's part of a merged pick, so the mutant shows only where the oldest paired entry merges in the very cycle after its buddy entered entry 16. Running the mutation check's own build of the mutant with runs ``credits``, ``two_slot`` and ``merged`` passed all three. The copy of the RTL with this one mutant that failed the credits run (ECO sign-off run 1) had stuck the bit in every use, not only in ``ready_next``, which is why it failed where the check's mutant does not. In the revision an oldest entry that waited for credits with no buddy yet cannot merge in the next cycle: it waited because a subchannel held no credit and got none back, so in the next cycle that subchannel holds none, and a merge needs two available (one held and one returned at least); the case needs an entry that becomes the oldest ready one in that cycle with two credits on each subchannel already there, such as one whose rank's stop ends as its buddy enters. The bench builds no such case, and no better test was written: the survivor stands as a listed miss.

@@ -293,7 +293,7 @@ No register differs and none is without partner. The 21 undecided registers are 
      - 20 s
      - EQUIVALENT, 18,855 registers paired, 41,072 compare points; only the two tied spare flops without partner
 
-The direct proof of the ECO netlist against the patched RTL (``make eco-equivalence-rtl``) still ends without an answer on this base (no relation of the registers found, the same ``u_regs`` suspects), and stays as a listed miss together with ``make eco-equivalence-selftest``, its three planted-fault cases.
+The direct proof of the ECO netlist against the patched RTL (``make eco-equivalence-rtl``, then ``make eco-equivalence`` without ``--register``) ended without an answer on the netlist with the renamed flops of commit e039201, before the fix of the half picks (no relation of the registers found, the same ``u_regs`` suspects); it was not run again on the layout of 671ba71. It stays as a listed miss together with ``make eco-equivalence-selftest``, its three planted-fault cases.
 
 The bad inputs of the two steps (``make eco-equivalence-chain-selftest``): a copy of the ECO netlist whose ``eco_two_available_0`` is an AOI21 in place of an OAI21 (``tests/cases/eco_layout/two_available_inverted.sed``) ended ``NOT-EQUIVALENT`` against the synthesis in 11 s, with 16 differences, the first at ``u_sched.command_id[0]`` in frame 1; the layout step named with a gate in place of a lockup latch stops before the proof (``is not a latch``). The three planted-fault RTLs of ``tests/cases/eco/``, each proved against the synthesis of the correct patched RTL with the hints of its own synthesis, all ended ``NOT-EQUIVALENT`` at 4 threads, where the direct proof against the ECO netlist left two of them undecided:
 

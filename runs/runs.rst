@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 7 and ECO sign-off run 3). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 7, which the release run Sign-off run 8 matched figure for figure, and ECO sign-off run 4). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +226,16 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,824 routed
      - Sign-off run 8, the release run of the base
+   * - ECO sign-off run 4, in the checkout of sign-off run 8
+     - 4487d7d (ECO layout as at 671ba71)
+     - ECO whole sign-off, ``SIGNOFF OPEN`` (equivalence, ``tool:``)
+     - +16.9 routed; sign-off +52.1
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - incremental, 258 nets
+     - 0
+     - 18,845 routed
+     - ECO sign-off runs
    * - bench with the simulator's switch for its fault 1357
      - 272af30
      - RTL simulation, twelve runs of each revision
