@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 holds both revisions of the block: the base, and the ECO revision for the scheduler that holds a merged pair in two slots. Its commit is the one that adds the records of the runs below to the commits that they were made from, and the README names it; nothing that builds a layout or a view changed after cdbb4b1 for the base or after 4487d7d for the ECO revision.
+Release 1.0 holds both revisions of the block: the base, and the ECO revision for the scheduler that holds a merged pair in two slots. Its commit is b5dd8a0 (tag ``v1.0``), which adds the records of the runs below to the commits that they were made from; nothing that builds a layout or a view changed after cdbb4b1 for the base or after 4487d7d for the ECO revision.
 
 The base is released: its release run passed ``signoff run --release``. The ECO revision is delivered with it but is not signed off: its sign-off ended ``SIGNOFF OPEN`` on one item, the equivalence check's 21 undecided registers, which the pending list holds as a ``tool:`` row with the own proof in its place. A release run fails on any open item, so ``signoff run --release`` was not run on the ECO revision.
 
