@@ -3,6 +3,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build
 export THREADS PLATFORM_DIR BUILD_DIR
 
+# THREADS sets simulations and proofs. Synthesis and the layout run at the
+# fixed count of the flow's settings, at which the layout repeats exactly.
+LAYOUT_THREADS := $(shell sed -n 's/^set thread_count \([0-9][0-9]*\)$$/\1/p' flow/settings.tcl)
+ifeq ($(LAYOUT_THREADS),)
+$(error flow/settings.tcl sets no thread count)
+endif
+
 include tools/tools.mk
 include tools/gate_sim.mk
 

@@ -2,8 +2,12 @@
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/pnr/reports
-set thread_count $::env(THREADS)
 file mkdir $report_dir
+
+# The layout repeats exactly only at a fixed thread count, and the released
+# layouts were made at 8. Synthesis and every layout stage run at this count
+# whatever THREADS gives the simulations and proofs.
+set thread_count 8
 set_thread_count $thread_count
 
 set design_name unakite_lsc
