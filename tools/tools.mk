@@ -6,8 +6,9 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 synthesize = gatesyn tools/synth.tcl $(1) > $(2) 2>&1
 
 # PLACE AND ROUTE
+# At the layout's fixed thread count, which the flow's settings also set.
 # $(call place_and_route,SCRIPT,LOG)
-place_and_route = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+place_and_route = laypnr -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1
 
 # SIMULATOR
 # Four-state simulation with the kit's cell models and our own macro models as
