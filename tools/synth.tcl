@@ -56,7 +56,15 @@ set_dont_touch $clock_gates
 read_sdc -read_dir /opt/signoff $func_sdc
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# The synthesis of a changed RTL, such as the ECO revision's, may name the
+# base's choices file in SYNTH_LIKE: what the two texts share is then built
+# as in the base, so that the new netlist can be proved against the base's
+# layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out_dir/stages {*}$like
 write_hints $out_dir/hints
 write_netlist -flat -paths $out_dir/unakite_lsc.v
 write_register_record -flat $out_dir/registers.tsv
@@ -65,6 +73,10 @@ report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage -flat > $out_dir/cells.txt
+
+# How the operators were built and which polarity each register took, for a
+# later synthesis of a changed RTL (SYNTH_LIKE above). It changes no netlist.
+report_choices > $out_dir/choices.txt
 
 # COUNT BY UNIT AND THRESHOLD
 set count {}
