@@ -60,6 +60,8 @@ $(SYNTH)/unakite_lsc.v: $(STAMPS)/synth.sha
 	$(call synthesize,$(RTL_FILES),$(SYNTH)/synth.log) || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	@cat $(SYNTH)/cells_by_unit.txt
 
+$(SYNTH)/choices.txt: $(SYNTH)/unakite_lsc.v ;
+
 synth: $(SYNTH)/unakite_lsc.v
 
 # PHYSICAL STAGES
@@ -430,15 +432,17 @@ eco-views-readback:
 	$(MAKE) views-readback READBACK_VIEWS=$(ECO)/views READBACK_DIR=$(ECO)/readback
 
 # The synthesis of the revision's RTL gives the equivalence check its hints
-# and sign-off its reference netlist.
+# and sign-off its reference netlist. It builds what the revision shares with
+# the base as the base's synthesis did, by that synthesis' choices file, so
+# that it can be proved against the ECO layout, which keeps the base's cells.
 # $(call synthesize_copy,FOLDER) synthesizes FOLDER/src into FOLDER/synth.
 define synthesize_copy
 	@mkdir -p $(1)/synth
-	BUILD_DIR=$(1) $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(1)/src/design.json"))["files"])'),$(1)/synth/synth.log) \
+	BUILD_DIR=$(1) SYNTH_LIKE=$(SYNTH)/choices.txt $(call synthesize,$$(python3 -c 'import json; print(*json.load(open("$(1)/src/design.json"))["files"])'),$(1)/synth/synth.log) \
 	  || { tail -20 $(1)/synth/synth.log; exit 1; }
 endef
 
-SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc
+SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc $(SYNTH)/choices.txt
 
 $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json $(SYNTH_INPUTS)
 	$(call synthesize_copy,$(ECO))
