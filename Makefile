@@ -28,7 +28,7 @@ ECO_CI_GROUPS ?= design,bench
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_stitch detail_place global_route \
-        cts route repair final views model unit bench xcheck ci signoff early equivalence \
+        cts route repair final views model unit bench xcheck ci signoff base-signoff early equivalence \
         check-floorplan check-stage-reports check-selftest check-tools bumps picture clean FORCE \
         check-vt-mix check-utilization check-clock-gating check-clock-tree scan-shift ring-gate \
         xcheck-netlist own-checks grid-estimate eco-sources eco-bench eco eco-views eco-equivalence \
@@ -736,7 +736,18 @@ SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 # runs/signoff.csv, and the number of cores.
 SIGNOFF_FLAGS ?= -j 4
 
-signoff: final
+# Both levels, the base first and then the ECO revision on its routed layout.
+# Each level runs whatever the other gave, and the target fails if either fails.
+LEVELS_FAILED = $(BUILD_DIR)/levels_failed.txt
+
+signoff:
+	@rm -f $(LEVELS_FAILED)
+	$(MAKE) base-signoff || echo base >> $(LEVELS_FAILED)
+	$(MAKE) eco-signoff || echo ECO >> $(LEVELS_FAILED)
+	@if [ -s $(LEVELS_FAILED) ]; then echo "levels failed:" $$(cat $(LEVELS_FAILED)); exit 1; fi
+	@echo "both levels passed"
+
+base-signoff: final
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	$(MAKE) views-readback || echo views-readback >> $(SIGNOFF_FAILED)
