@@ -189,7 +189,7 @@ index 35d26a3..7706c10 100644
        if (!p.cpl_ready) ready_low_cycle = cycle;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 77be74b..bbc0b30 100644
+index ca874fd..2cb8208 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,7 +1,7 @@
@@ -248,7 +248,7 @@ index 77be74b..bbc0b30 100644
 +     - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds. In this revision no round can pick the pair in the cycle right after the buddy entered, because the merge needs a second credit on each subchannel and credits come back one a cycle. So that entry 16 is still checked in its first cycle, a read of each half then takes entry 16 behind 16 reads of the other half that wait for credits, and must be picked at once. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
       - cycle-exact up to the two copies at the end
 +   * - ``+test=two_slot``
-+     - a scheduler of 63 slots on each subchannel. Merged pairs on a paired rank while one subchannel gets a credit every fourth cycle, so that the other counter stays near 63. Then, with every credit held, eight rounds in which an oldest merged pair ahead of independent reads to both subchannels is given single credits on one or both subchannels, with gaps or in alternate cycles. The pair and the reads must wait, and the pair must go in the first cycle that it can use its second credit on each subchannel. A read then passes a younger pair that is short of credits behind an oldest read that waits. Then credits in alternate cycles under merged and independent traffic. Last, a copy of rank 6 in which the copy writes of the first four column pairs wait with single credits, and each must reach the port two cycles after its second credit. The run fails if fewer than 20 merged picks had 62 or 63 credits, if a round's pair did not wait, or if fewer than 10 merged picks waited for credits in alternate cycles or fewer than four copy writes for their second credit
++     - a scheduler of 63 slots on each subchannel. Merged pairs on a paired rank while one subchannel gets a credit every fourth cycle, so that the other counter stays near 63. Then, with every credit held, eight rounds in which an oldest merged pair ahead of independent reads to both subchannels is given single credits on one or both subchannels, with gaps or in alternate cycles. The pair and the reads must wait, and the pair must go in the first cycle that it can use its second credit on each subchannel. A read then passes a younger pair that is short of credits behind an oldest read that waits. Four rounds follow in which a lone paired read waits as the oldest entry for credits on one subchannel, with an independent read to the other subchannel, a paired read and 13 more reads behind it, so that the paired read's buddy takes queue entry 16. The first of three credits comes in the cycle that the buddy is accepted, so the paired read becomes the oldest entry in the cycle right after the buddy entered, and it must merge with the buddy in that cycle. Then credits in alternate cycles under merged and independent traffic. Last, a copy of rank 6 in which the copy writes of the first four column pairs wait with single credits, and each must reach the port two cycles after its second credit. The run fails if fewer than 20 merged picks had 62 or 63 credits, if a round's pair did not wait, if a pair of the entry 16 rounds did not merge in that cycle, or if fewer than 10 merged picks waited for credits in alternate cycles or fewer than four copy writes for their second credit
 +     - cycle-exact up to the copy at the end
     * - ``+test=regs``
       - reset values, read and write, W1C, SLVERR cases, unmapped addresses, writes to read-only registers, a read and a write in the same cycle, the map and counter windows, a paired rank whose every line brings four new error keys at once (the mapped device and three devices in separate codewords) with exact counters, sixteen devices failing at once until events are lost, ``LOST_COUNT``, ``IRQ_STATUS[4]``, ``IRQ_ENABLE`` and ``irq``
@@ -337,7 +337,7 @@ index 8ea0d14..432342a 100644
        end
  
 diff --git a/tb/tb_unakite_lsc.sv b/tb/tb_unakite_lsc.sv
-index 8aa857e..57c598d 100644
+index 8aa857e..55fc8d2 100644
 --- a/tb/tb_unakite_lsc.sv
 +++ b/tb/tb_unakite_lsc.sv
 @@ -182,7 +182,7 @@ module tb_unakite_lsc;
@@ -455,7 +455,7 @@ index 8aa857e..57c598d 100644
      // Buddies in entries 3 and 9 enter behind the first copy reads of a
      // rank, which wait for credits as well, and must still merge with their
      // partners in entries 0 and 1. The second round picks one cycle later.
-@@ -1704,6 +1727,185 @@ module tb_unakite_lsc;
+@@ -1704,6 +1727,257 @@ module tb_unakite_lsc;
      end
    endtask
  
@@ -503,9 +503,71 @@ index 8aa857e..57c598d 100644
 +    $display("note: round %0d, the pair waited %0d cycles with a credit on each subchannel", round, model.merge_waits - waits);
 +  endtask
 +
++  // A lone paired read waits as the oldest entry for credits on one
++  // subchannel, and an independent read to the other subchannel, a paired
++  // read and 13 more reads queue behind it, so that the paired read's buddy
++  // takes queue entry 16. The first of three credits comes in the cycle that
++  // the buddy is accepted, so the two reads go in the next two cycles and the
++  // pair must merge in the cycle right after the buddy entered the queue.
++  task automatic buddy_in_entry_16(int round, output bit merged);
++    int stalled;
++    int other;
++    bit half;
++    int bank;
++    int picks;
++    int merges;
++    longint accepted_at;
++    stalled = round % 2;
++    other = 1 - stalled;
++    half = (round / 2) % 2;
++    bank = 16 + round;
++    merged = 0;
++    if (!model.idle() || model.credits[0] != 0 || model.credits[1] != 0)
++      fail($sformatf("entry 16 round %0d started with requests or credits left", round));
++    release_credits(4 * stalled, 4 * other);
++    picks = model.picks;
++    merges = model.merges;
++    send_request(0, 0, bank, 8, 0, half);
++    send_request(0, 4, bank, 8, 0, other);
++    send_request(0, 0, bank, 8, 1, half);
++    for (int i = 0; i < 13; i++) send_request(0, 4, bank, 9, i, i % 2);
++
++    // buddy and first credit in one cycle
++    sched.allowance[stalled] += 3;
++    send_request(0, 0, bank, 8, 1, !half);
++    accepted_at = accept_cycle;
++    if (sched.credit_cycle[stalled] != accepted_at)
++      fail($sformatf("entry 16 round %0d: first credit in cycle %0d, buddy accepted in cycle %0d", round,
++                     sched.credit_cycle[stalled], accepted_at));
++
++    // no entry may leave before the buddy's skid cycle
++    wait_cycles(1);
++    if (model.picks != picks) fail($sformatf("entry 16 round %0d: a pick before the buddy took its entry", round));
++    wait_cycles(2);
++    if (model.picks != picks + 2 || model.merges != merges)
++      fail($sformatf("entry 16 round %0d: %0d picks and %0d merges before the pair", round, model.picks - picks,
++                     model.merges - merges));
++    wait_cycles(1);
++    if (model.picks != picks + 3 || model.merges != merges + 1)
++      fail($sformatf("entry 16 round %0d: the pair did not merge in the cycle after its buddy entered", round));
++    else
++      merged = 1;
++
++    // The 13 reads leave one credit on each subchannel, which a buddy still
++    // in entry 16 would take, and two more reads then take it.
++    release_credits(8, 7);
++    wait_idle();
++    send_request(0, 4, bank, 10, 0, 0);
++    send_request(0, 4, bank, 10, 0, 1);
++    wait_idle();
++    if (model.credits[0] != 0 || model.credits[1] != 0)
++      fail($sformatf("entry 16 round %0d left %0d and %0d credits", round, model.credits[0], model.credits[1]));
++  endtask
++
 +  task automatic run_two_slot();
 +    int waits;
 +    int merges;
++    int entry_16_merges;
 +    int flips;
 +    int copy_waits;
 +    int steps [$];
@@ -571,6 +633,16 @@ index 8aa857e..57c598d 100644
 +    release_credits(2, 2);
 +    wait_idle();
 +    if (model.passed_pairs == 0) fail("no pick passed a younger pair that waits for credits");
++
++    // pairs whose buddy takes entry 16 and merges in its first cycle there
++    entry_16_merges = 0;
++    for (int round = 0; round < 4; round++) begin
++      bit merged;
++      buddy_in_entry_16(round, merged);
++      entry_16_merges += merged;
++    end
++    $display("note: %0d pairs merged in the first cycle of their buddy in queue entry 16", entry_16_merges);
++    if (entry_16_merges < 4) fail($sformatf("only %0d of 4 pairs merged in the first cycle of their buddy in entry 16", entry_16_merges));
 +
 +    // credits in alternate cycles under merged and independent traffic
 +    waits = model.merge_waits;
@@ -641,7 +713,7 @@ index 8aa857e..57c598d 100644
    task automatic run_regs();
      bit [31:0] data;
      bit [1:0] resp;
-@@ -1949,7 +2151,6 @@ module tb_unakite_lsc;
+@@ -1949,7 +2223,6 @@ module tb_unakite_lsc;
      case (test_name)
        "workload":    run_workload();
        "merged":      run_merged();
@@ -649,7 +721,7 @@ index 8aa857e..57c598d 100644
        "latency":     run_latency();
        "switch":      run_switch();
        "copy_stress": run_copy_stress();
-@@ -1957,6 +2158,7 @@ module tb_unakite_lsc;
+@@ -1957,6 +2230,7 @@ module tb_unakite_lsc;
        "resets":      run_resets();
        "writes":      run_writes();
        "credits":     run_credits();
