@@ -101,5 +101,10 @@ if errors:
         print(f"ERROR {error}")
     sys.exit(1)
 
-merged.write(out_gds)
+# WRITE
+# Without time stamps, so that the same DEF always gives the same bytes and a
+# GDS can be told by its checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_gds, save_options)
 print(f"wrote {out_gds}")
