@@ -496,7 +496,7 @@ eco-own-checks:
 eco-signoff: eco eco-views $(ECO)/synth/unakite_lsc.v eco-bench
 	@rm -f $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco-views-readback || echo views-readback >> $(ECO_SIGNOFF_FAILED)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || echo "signoff run" >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco-own-checks || echo own-checks >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
 
@@ -733,8 +733,11 @@ ci: check-tools
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
 # SIGNOFF_FLAGS may add --record, which writes the run's figures to
-# runs/signoff.csv, and the number of cores.
+# runs/signoff.csv, or --release, and the number of cores. ECO_SIGNOFF_FLAGS
+# gives the ECO revision other flags, such as --record where a release run of
+# the base goes beside a revision with an open item.
 SIGNOFF_FLAGS ?= -j 4
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Both levels, the base first and then the ECO revision on its routed layout.
 # Each level runs whatever the other gave, and the target fails if either fails.
