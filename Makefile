@@ -474,8 +474,8 @@ eco-equivalence-synthesis: $(ECO)/synth/unakite_lsc.v
 eco-equivalence-layout: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
 	$(call prove_netlists_equal,$(ECO)/synth/unakite_lsc.v,$(ECO_NETLIST),$(ECO)/synth/libraries.txt,$(ECO)/equivalence_layout,$(ECO_HELD),$(ECO_LOCKUPS))
 
-# The ECO netlist directly against the patched RTL. It gives no answer on the
-# final base, and stays as a listed miss.
+# The ECO netlist directly against the patched RTL, with the hints of the
+# synthesis built like the base's.
 eco-equivalence-rtl: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
 	$(call prove_equal,$(ECO_NETLIST),$(ECO)/synth,$(ECO)/equivalence,$(ECO_SOURCES)/design.json,$(ECO_HELD),$(ECO_MOVED))
 
@@ -699,7 +699,8 @@ eco-equivalence-layout-case: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v tests/cas
 eco-equivalence-chain-selftest: $(addprefix eco-equivalence-synthesis-case-,$(ECO_CASES)) eco-equivalence-layout-case
 
 # The bad inputs of the ECO's checks. They need the ECO netlist, so they run
-# with the ECO layout and not in CI. The direct proof's cases still fail.
+# with the ECO layout and not in CI. The direct proof gives no answer on two
+# of its three cases, which stay as listed misses.
 eco-check-selftest: eco-equivalence-chain-selftest eco-equivalence-selftest
 	@echo "every ECO check failed on its bad input"
 
