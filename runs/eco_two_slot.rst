@@ -325,13 +325,79 @@ The pick loop on this layout (``make eco-pick-loop-path``)::
 
 The worst path of the loop now runs through the new unavailability into the half picks (``oldest_half0``), with 16.9 ps to spare, 3.5 ps less than before. By group, paths from ``credit_two`` have 47.8 ps and paths into it 62.6 ps, and paths into the credit counters 51.7 ps.
 
+A synthesis like the base's
+---------------------------
+
+The 21 undecided registers of the equivalence check lie in units that the patch does not touch, yet ``files.synth`` maps them unlike the base's synthesis, whose cells the ECO layout keeps. The synthesis tool has its own way to rebuild a small change alike: a run writes a choices file, and a later run builds as that file tells (tools notes, Synthesis). The base's synthesis now writes the file. Its netlist kept the same bytes (SHA-256 6f550c7c...), so the base's layout is unchanged. The synthesis of the patched RTL reads the file (commit bf29561), with every other setting the base's, and its log says that 29 of 37 operators were built as the file tells.
+
+We ran the sign-off's equivalence check alone (``signoff run signoff/unakite_lsc_eco.toml --only equiv -j 4``, each with its own ``--out``) on the ECO layout of 671ba71 (DEF SHA-256 adc8efbd...) against each synthesis below. The first row is the check of ECO sign-off run 4, before the change. Attempts 2 and 3 used a copy of the synthesis script with one more option, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis of the patched RTL
+     - cells
+     - undecided registers
+     - check time
+   * - plain, as in ECO sign-off run 4
+     - 84,215
+     - 21 (14 of ``u_decp.syndrome_values``, 7 of ``u_write.dfi1_wrdata``)
+     - 2,641 s
+   * - attempt 1: like the base's, by its choices file (now ``files.synth``)
+     - 84,264
+     - 26 (18 of ``u_decp.syndrome_values``, 8 of ``u_write.dfi1_wrdata``)
+     - 1,910 s
+   * - attempt 2: the same without the rewrites that are hardest to prove (``-provable``)
+     - 86,471
+     - 227 (91 of ``u_decp.syndrome_values``, 128 of ``u_write.dfi0_wrdata`` and ``dfi1_wrdata``, 7 syndromes of ``u_dec0``, one bit of ``u_errors.entry_rank``)
+     - 2,023 s
+   * - attempt 3: the same with the parity networks rebuilt as parities (``-rebuild parities``)
+     - 77,741
+     - 352 (64 syndrome bits each of ``u_dec0`` and ``u_dec1``, 96 of ``u_decp.syndrome_values``, 64 bits each of the two DFI write data words)
+     - 2,069 s
+
+In every run the ports, outputs, clocks, resets and macro inputs were proved, and no register differed. Two more variants were built and not run, since their logic was that of attempt 1: the register list of the base's netlist (``set_register_policy -like``) changed only the threshold flavour of 139 flops, and ``-more_forms`` gave the same netlist byte for byte.
+
+The choices file holds the build of each operator and the polarity of each register, 38 lines in all. The XOR networks of the Reed-Solomon syndromes and encoders are not operators to the synthesis tool but other logic, which it maps again from its estimate of the timing, and that estimate rests on a rough placement of the whole flat design, which any change of the text moves. The cone of ``u_decp.syndrome_values[113]`` shows it. It has the same 65 inputs in every netlist, and 123 cells in the base's synthesis (16 full adders used as three-input XOR gates, 17 XOR and XNOR gates, 27 AO32 gates and inverters), against 128 in attempt 1 (13 full adders, 23 XOR and XNOR gates). Of the 128 cones of ``u_decp.syndrome_values``, 3 have the base's count of each cell kind in the plain synthesis and 2 in attempt 1. The check proves most such pairs of differently grouped XOR networks, and leaves a few of them undecided at its conflict limit. Attempts 2 and 3 group the networks further from the base's, and leave more.
+
+``files.synth`` stays the synthesis of attempt 1, which the own proof covers. The row stays in the pending list as a ``tool:`` row with this figure (26 registers), and the best figure of all four runs is the plain synthesis's 21.
+
+``make eco-equivalence`` passes on the new synthesis in both steps (commit a61c895, 3 threads, 2.9 minutes with both syntheses). With the hints of this synthesis, the direct proof of the ECO netlist against the patched RTL (``make eco-equivalence-rtl``) now ends ``EQUIVALENT (exit 0)`` in 97 s at 3 threads, where on the hints of the plain synthesis it gave no answer. Its planted faults (``make eco-equivalence-selftest``, each with the hints of its own synthesis, also built like the base's) decide one of three, as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - direct proof against the ECO netlist
+     - two-step chain, synthesis against the faulty RTL
+   * - ``credit_and_return``
+     - ``NOT-EQUIVALENT``, 280 s, ``sch0_cmd_valid`` in frame 4
+     - ``NOT-EQUIVALENT``, 553 s, ``sch0_cmd_valid`` in frame 534
+   * - ``credit_two_at_one``
+     - ``INCONCLUSIVE (exit 2)`` after 989 s, no relation between the registers found
+     - ``NOT-EQUIVALENT``, 654 s, ``sch0_cmd_bc8`` in frame 598
+   * - ``merged_on_one_credit``
+     - ``INCONCLUSIVE (exit 2)`` after 956 s, no relation between the registers found
+     - ``NOT-EQUIVALENT``, 511 s, ``sch0_cmd_bc8`` in frame 1048
+
+These runs were made at commit 8e1fee3 on a copy of the ECO netlist of 671ba71 (``ECO_NETLIST``). The layout case of the chain ended ``NOT-EQUIVALENT`` in 16 s, and the lockup guard stopped as before. ``make eco-equivalence-rtl`` leaves the list of misses. ``make eco-equivalence-selftest`` still fails on ``credit_two_at_one`` and ``merged_on_one_credit``, where the checker relates no registers of the good netlist to those of the faulty RTL and gives up without a counterexample, so ``make eco-check-selftest`` fails with it. The two-step chain finds all three faults.
+
+Survivor 26
+-----------
+
+The mutation check's survivor 26 stuck ``insert_vector[16]`` at 0 in the logic of ``ready_next`` only, so a request that enters queue entry 16 gets its ``ready`` bit a cycle late. ``ready`` gates only the buddy's part of a merged pick, so the mutant shows only where the oldest paired entry merges in the cycle right after its buddy entered entry 16. ECO sign-off run 4 took that state to be out of reach of the bench, since an oldest entry that waits for a credit has none on that subchannel in the next cycle. An independent read between the two paired reads reaches it: while it is picked on the other subchannel, the stalled subchannel keeps the credit that came back and gets a second.
+
+Commit 4738ece adds four rounds to run ``two_slot``, two stalled subchannels times the two halves of the paired read. Each starts from an empty queue with no credits, gives four credits to the other subchannel, and sends 16 requests back to back, which take entries 0 to 15: a lone paired read on rank 0, which waits as the oldest entry for the stalled subchannel, an independent read on rank 4 to the other subchannel, the paired read on rank 0, and 13 more reads on rank 4. The buddy of the paired read comes with three credits of the stalled subchannel, the first of them returned in the cycle that the buddy is accepted. One cycle later the lone paired read is picked, and the buddy takes entry 16. In the next cycle the buddy enters entry 16 while the independent read is picked, and in the cycle after that the pair must merge. With the mutant the paired read leaves alone as a merged pick with the wrong buddy id, and the buddy stays in entry 16. The rounds check at the ports that no pick came before the buddy's skid cycle, that the merge came in that cycle in all four rounds, and that each round ends with no credits, so a missed state fails the run.
+
+A copy of the ECO RTL with exactly that mutant (``ready_next[16]`` set to ``keep_ready[16]`` in a cycle with ``insert_vector[16]``) failed ``two_slot`` in Verilator and in the project's simulator, with a lone paired command that matches no queued request 17 cycles after the bad merge, and passed the other eleven runs. All twelve runs pass on the ECO RTL. ``two_slot`` grew from 3,977 to 4,305 cycles. The sign-off's mutation check, run alone on the revision (``--only mutants -j 4``, commit 8e1fee3), then caught 29 of 30 mutants and 20 of 20 in control logic in 537 s, with survivor 28 left, which cannot be killed in either revision.
+
 What was not done
 -----------------
 
 - The ECO moved no cell, but fill cells were split to make room (87 pieces on the final base), and the fill of the base is not kept cell for cell.
 - The names of the two removed gates and of the two tie cells come from the base's flow, so the frozen table lists them by name and must follow each new base, as it did for the final base.
-- The sign-off's equivalence check leaves 21 registers undecided (above); the own proof in two steps stands in for them.
-- ``make eco-equivalence-rtl``, the direct proof against the patched RTL, gives no answer on the final base, and ``make eco-equivalence-selftest`` fails: the checker finds the planted fault ``credit_and_return`` (NOT EQUIVALENT) but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``. The proofs cover ``test_mode`` at 0 only.
+- The sign-off's equivalence check leaves 26 registers undecided against the synthesis built like the base's, after three recorded attempts (above); the own proof in two steps stands in for them.
+- ``make eco-equivalence-selftest`` fails: with the hints of the synthesis built like the base's, the direct proof finds the planted fault ``credit_and_return`` but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``. The direct proof itself (``make eco-equivalence-rtl``) now passes. The proofs cover ``test_mode`` at 0 only.
 
 Trace comparison against the reference model
 --------------------------------------------
