@@ -360,6 +360,8 @@ In every run the ports, outputs, clocks, resets and macro inputs were proved, an
 
 The choices file holds the build of each operator and the polarity of each register, 38 lines in all. The XOR networks of the Reed-Solomon syndromes and encoders are not operators to the synthesis tool but other logic, which it maps again from its estimate of the timing, and that estimate rests on a rough placement of the whole flat design, which any change of the text moves. The cone of ``u_decp.syndrome_values[113]`` shows it. It has the same 65 inputs in every netlist, and 123 cells in the base's synthesis (16 full adders used as three-input XOR gates, 17 XOR and XNOR gates, 27 AO32 gates and inverters), against 128 in attempt 1 (13 full adders, 23 XOR and XNOR gates). Of the 128 cones of ``u_decp.syndrome_values``, 3 have the base's count of each cell kind in the plain synthesis and 2 in attempt 1. The check proves most such pairs of differently grouped XOR networks, and leaves a few of them undecided at its conflict limit. Attempts 2 and 3 group the networks further from the base's, and leave more.
 
+The check was run once more, unchanged, with the sign-off command installed now (``signoff 1.6d``), at commit 3e69d32 on the ECO layout rebuilt from a clean checkout (DEF SHA-256 adc8efbd..., byte for byte the one above) against the synthesis of attempt 1 (netlist SHA-256 9cf7345b..., rebuilt byte for byte): it left the same 26 registers undecided (18 of ``u_decp.syndrome_values``, 8 of ``u_write.dfi1_wrdata``) in 1,138 s at ``-j 4``, and proved the ports, outputs, clocks, resets and macro inputs. This is no new attempt at the cause, only the same inputs under the present command; it shows that the command in use today leaves the row as it was.
+
 ``files.synth`` stays the synthesis of attempt 1, which the own proof covers. The row stays in the pending list as a ``tool:`` row with this figure (26 registers), and the best figure of all four runs is the plain synthesis's 21.
 
 ``make eco-equivalence`` passes on the new synthesis in both steps (commit a61c895, 3 threads, 2.9 minutes with both syntheses). With the hints of this synthesis, the direct proof of the ECO netlist against the patched RTL (``make eco-equivalence-rtl``) now ends ``EQUIVALENT (exit 0)`` in 97 s at 3 threads, where on the hints of the plain synthesis it gave no answer. Its planted faults (``make eco-equivalence-selftest``, each with the hints of its own synthesis, also built like the base's) decide one of three, as before:
