@@ -190,3 +190,100 @@ Diagnosis:
 - Electrical. The credit return registers now drive the ECO's counter logic through one buffer each (commit 68dfea7), and no pin is over its slew or load limit.
 - Equivalence. With the spare flops named after the registers, the check pairs every register, and no next state differs. It leaves 21 registers undecided against the synthesis of the patched RTL: 14 bits of ``u_decp.syndrome_values`` and 7 of ``u_write.dfi1_wrdata``, ends of XOR trees in units that the patch does not touch, which the flat synthesis of the patched RTL maps unlike the base's synthesis that the ECO layout keeps. This is the ``tool:`` row of the pending list. The own proof ``make eco-equivalence`` stands in for it and passes on this layout: the ECO layout's netlist equals the same synthesis register by register, and that synthesis equals the patched RTL.
 - Mutants. Survivor 28 cannot be killed, as in the base. Survivor 26 is the mutant as the check draws it, which changes only ``ready_next`` of entry 16 in the cycle that a request enters it, so that the entry's ``ready`` bit comes a cycle late. In the queue ``ready`` gates only the buddy's part of a merged pick, so the mutant shows only where the oldest paired entry merges in the very cycle after its buddy entered entry 16. Running the mutation check's own build of the mutant with runs ``credits``, ``two_slot`` and ``merged`` passed all three. The copy of the RTL with this one mutant that failed the credits run (ECO sign-off run 1) had stuck the bit in every use, not only in ``ready_next``, which is why it failed where the check's mutant does not. In the revision an oldest entry that waited for credits with no buddy yet cannot merge in the next cycle: it waited because a subchannel held no credit and got none back, so in the next cycle that subchannel holds none, and a merge needs two available (one held and one returned at least); the case needs an entry that becomes the oldest ready one in that cycle with two credits on each subchannel already there, such as one whose rank's stop ends as its buddy enters. The bench builds no such case, and no better test was written: the survivor stands as a listed miss.
+
+ECO sign-off run 5
+------------------
+
+The ECO level of the release run of release 1.1 (Sign-off run 9): ``make signoff SIGNOFF_FLAGS="--release -j 11" ECO_SIGNOFF_FLAGS="--record -j 11"`` from a clean clone of commit 3e69d32 with an empty build folder, with signoff 1.6d installed. After the base level, the same command built the ECO layout on the routed base, its views, the synthesis of the patched RTL built like the base's, and the revision's bench (12 of 12 runs pass), read the views back, ran ``signoff run --record`` and the own checks, in 75 minutes: about 5 minutes to the ECO layout, its views, the synthesis and the bench, 1 for the read-back, 68 in the sign-off and 1 in the own checks. ``make signoff`` ended with both levels passing, since ``SIGNOFF OPEN`` exits 0; it took 150 minutes in all. The ECO prerequisites were built by the command itself, in its turn, and nothing was built ahead of it in that checkout.
+
+The ECO layout is the one of ECO sign-off run 4, byte for byte: routed DEF SHA-256 adc8efbddaa32d07b0eb10826794895dd076eb760ec1a0de6f65a269245dd53e, GDS (without time stamps) 710fc6a74fb6237268e3bb36e2c96c0bc83596a10ffda6f37bb15bf70a2099b6. ``files.synth`` is now the synthesis built like the base's (commit bf29561), netlist SHA-256 9cf7345b78e6f1356aaf9099b63f7ffe0d6763f11467ee1ac6008c0622eedb37, 84,254 cells by the size check against 84,205 for the plain synthesis of ECO sign-off run 4.
+
+The verdict is ``SIGNOFF OPEN``: 28 checks pass, and the only open item is the equivalence check, which leaves the same 26 of 18,613 registers undecided as the partial runs against this synthesis (ECO for the two-slot scheduler, A synthesis like the base's), listed in the pending list as a ``tool:`` row. The read-back of the views and every own check pass. ``--record`` wrote the revision's figures to runs/signoff.csv; only ``synth_cells`` changed, from 84,205 to 84,254.
+
+::
+
+    signoff 1.6d: unakite_lsc-eco (block, asap7)
+    PASS  bench        16 of 16 items passed, 201 s
+    PASS  frozen       7 of 7 items passed, 643 s
+            note: clock_tree: frozen.except allows 4 changes
+            note: placement: frozen.except allows 6 changes
+    PASS  electrical   13 of 13 items passed, 1125 s
+    PASS  slack        36 of 36 items passed, 1132 s
+    PASS  rtl          7 of 7 items passed, 1387 s
+            note: not a full proof: 244 of 58953 compare points rest on 20000 random cycles (u_dec0.first_syndromes[11], ...)
+    PASS  mutants      2 of 2 items passed, 1511 s
+            note: survivor 28 (all): .../eco/src/rtl/lsc_switch_seq.sv:433: u_switch.g_outstanding[7].decrement[3] stuck at 0 ...
+    PASS  drc          3 of 3 items passed, 1543 s
+    OPEN  equiv        5 of 6 items passed, 2049 s
+            error registers: 26 of 18613 registers' next states are undecided: u_decp.syndrome_values[113], ... [open: tool: ...]
+    PASS  ir           2 of 2 items passed, 2472 s
+    PASS  routing      6 of 6 items passed, 2997 s
+    PASS  clocks       16 of 16 items passed, 4104 s
+    PASS  sdc          21 of 21 items passed, 4108 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN unakite_lsc-eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+    READBACK PASS
+    VT MIX PASS SLVT 1.8% of 109827 cells, limit 28%
+    UTILIZATION PASS 51.3% within 45 to 55%
+    CLOCK GATING PASS 15358 of 18613 flops gated (82.5%), 194 ungated groups explained
+    CLOCK TREE PASS skew within 30 ps
+    SCAN PASS 8 chains, 2325 to 2326 flops
+    RING PASS 398 cycles, 118 of them in core reset, each output equal to the input 2 cycles before
+    XCHECK PASS 612 cycles with every control output known
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, Sign-off run 9
+     - ECO, ECO sign-off run 4
+     - ECO, ECO sign-off run 5
+   * - setup at SS, ``func``
+     - +52.2 ps
+     - +52.1 ps
+     - +52.1 ps, ``u_queue.entry_paired[4]`` to ``u_queue.oldest_half0[22]``
+   * - hold at FF
+     - +11.4 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - slew and load
+     - no pin over
+     - no pin over
+     - no pin over
+   * - static drop, VDD and VSS
+     - 2.38% and 2.85%
+     - 2.38% and 2.85%
+     - 2.38% and 2.85%
+   * - cells added or moved (goal at most 300)
+     -
+     - 155, 6 removed, 134 resized
+     - 155, 6 removed, 134 resized, 0 moved
+   * - synthesis cells (``files.synth``)
+     - 84,762
+     - 84,205
+     - 84,254 (built like the base's)
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - equivalence, registers undecided
+     - none
+     - 21
+     - 26, none different
+   * - coverage, lines and branches
+     - 99.5% and 98.7%
+     - 99.5% and 98.7%
+     - 99.5% and 98.7%
+   * - power at the workload
+     - 83.8 mW
+     - 83.8 mW
+     - 83.8 mW
+
+What changed from ECO sign-off run 4:
+
+- Mutants. Survivor 26 is caught: the four rounds that commit 4738ece adds to run ``two_slot`` merge a pair in the first cycle of its buddy in queue entry 16 (ECO for the two-slot scheduler, Survivor 26). Survivor 28 cannot be killed, as in the base: ``decrement`` is the sum of five one-bit terms, at most 5, so its bit 3 is always 0.
+- Equivalence. Against the synthesis built like the base's the check leaves 26 registers undecided (18 bits of ``u_decp.syndrome_values``, 8 of ``u_write.dfi1_wrdata``), where it left 21 against the plain synthesis; ``points.txt`` lists the same 26 as the partial run of the same check on the same inputs before this run. The row stays in the pending list as a ``tool:`` row after three recorded attempts, with the own proof ``make eco-equivalence`` in its place, and ``signoff run --release`` was not run on the revision.
+- The ECO views' read-back gives the base's clock insertion within 0.1 ps and each port's setup and hold time within 0.4 ps of the base views' in Sign-off run 9; the slow view reads worst setup 27.3 ps and worst hold 26.5 ps, the fast one worst hold 14.3 ps.
+- The DRC's default draw passed with 0 violations and 92,108 markers of rules that stock blocks break too. With the draws ``--seed 2`` and ``--seed 3`` on this layout (ECO sign-off run 4) the three cover 175 of the 384 windows (Sign-off run 9, DRC windows).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 7, which the release run Sign-off run 8 matched figure for figure, and ECO sign-off run 4). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 7, which the release runs Sign-off run 8 and Sign-off run 9 matched figure for figure, and ECO sign-off run 5). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +246,23 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      -
      -
      - Simulator fault 1357 on the insertion vector
+   * - release run of release 1.1, sign-off run 9: ``make signoff`` from a clean checkout, base with ``--release``
+     - 3e69d32 (base layout as at 1de38ef)
+     - GDS, whole sign-off, ``SIGNOFF PASS`` with the release bars
+     - +26.2 routed; sign-off +52.2
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - 295 and 299 tracks, no edge short
+     - 0
+     - 18,824 routed
+     - Sign-off run 9, the release run of release 1.1
+   * - ECO sign-off run 5, the ECO level of the same command, with ``--record``
+     - 3e69d32 (ECO layout as at 671ba71)
+     - ECO whole sign-off, ``SIGNOFF OPEN`` (equivalence, ``tool:``, 26 registers)
+     - +16.9 routed; sign-off +52.1
+     - 0
+     - +14.3 at FF; sign-off +11.4
+     - incremental, 258 nets
+     - 0
+     - 18,845 routed
+     - ECO sign-off runs, ECO sign-off run 5

@@ -31,6 +31,6 @@ unakite_lsc-eco,max_delays_ns,3.75
 unakite_lsc-eco,period_ns,1.25
 unakite_lsc-eco,power_mw,83.8207
 unakite_lsc-eco,setup_slack_ns,0.052061
-unakite_lsc-eco,synth_cells,84205
+unakite_lsc-eco,synth_cells,84254
 unakite_lsc-eco,timed_endpoints,80096
 unakite_lsc-eco,wire_length_um,1.1488e+06
