@@ -1,12 +1,99 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 holds both revisions of the block: the base, and the ECO revision for the scheduler that holds a merged pair in two slots. Its commit is b5dd8a0 (tag ``v1.0``), which adds the records of the runs below to the commits that they were made from; nothing that builds a layout or a view changed after cdbb4b1 for the base or after 4487d7d for the ECO revision.
+Each release is named by its commit. The newest comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3e69d32, the commit of its release run: its layouts, views and sign-off runs come from a clean checkout of it. The commits after it add only the records of those runs and the documents (the runs' records, the README, this note, the integration notes and the design review); nothing that builds a layout, a view or a check changed. The base's RTL and routed layout are those of release 1.0, and the changed scripts (below) build it alike: the base's synthesized netlist and routed DEF are byte for byte those of Sign-off run 8, and the ECO layout's routed DEF that of ECO sign-off run 4.
+
+The base is signed off again with the release bars. The ECO revision is delivered with it and is **not signed off**: its sign-off ended ``SIGNOFF OPEN`` on one item, the sign-off's equivalence check, which leaves 26 of 18,613 registers undecided against ``files.synth``, the synthesis of the patched RTL. The pending list holds the item as a ``tool:`` row, and the own proof ``make eco-equivalence`` stands in for it. A release run fails on any open item, so the ECO revision ran with ``--record``, not ``--release``.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One ``make signoff`` signs off both levels, the base and then the ECO revision; it runs both whatever the other gives and fails if either fails (commit a61c895). ``make base-signoff`` and ``make eco-signoff`` run one level alone, and ``ECO_SIGNOFF_FLAGS`` gives the ECO level its own flags (commit 4f11bce).
+- Synthesis and every layout stage run at a thread count fixed in the flow's settings (8), the count at which the released layouts were made, so that a plain ``make signoff`` rebuilds each released routed DEF byte for byte; ``THREADS`` now sets only simulations and proofs (commits ab88248, db2275d).
+- The GDS is written without time stamps, so that its bytes follow from the routed DEF alone and each released GDS can be named by its SHA-256 (commit 8e1fee3). The layout in it is unchanged.
+- The synthesis of the patched RTL is built like the base's, by the choices file that the base's synthesis now writes; the base's netlist kept its bytes (commits dfe5f48, bf29561). The equivalence check leaves 26 registers undecided against it, where it left 21 against the plain synthesis; the three recorded attempts and what limits them are in ECO for the two-slot scheduler, A synthesis like the base's, and the pending row says the same. With the new synthesis's hints the direct proof ``make eco-equivalence-rtl`` now passes.
+- The ECO bench's run ``two_slot`` gains four rounds that merge a pair in the first cycle of its buddy in queue entry 16, which kill mutation survivor 26 (commit 4738ece; ECO for the two-slot scheduler, Survivor 26).
+- The README and this note name each release by its commit; the repository holds no tag.
+
+The release run
+~~~~~~~~~~~~~~~
+
+One command from a clean clone of commit 3e69d32 with an empty build folder, as a new user runs it, with no argument but the sign-off flags:
+
+::
+
+    make signoff SIGNOFF_FLAGS="--release -j 11" ECO_SIGNOFF_FLAGS="--record -j 11"
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off run
+     - verdict
+     - time
+   * - base
+     - Sign-off run 9
+     - ``SIGNOFF PASS`` with the release bars: 29 checks pass; read-back of the views, four-state check and every own check passing
+     - 75 min, from the RTL
+   * - ECO
+     - ECO sign-off run 5
+     - ``SIGNOFF OPEN`` with ``--record``: 28 checks pass, equivalence open under its ``tool:`` row (26 undecided registers); read-back of the views and every own check passing
+     - 75 min, on the base above
+
+``make signoff`` ran for 150 minutes and ended with both levels passing, since ``SIGNOFF OPEN`` exits 0; the ECO revision is still not signed off. The base's figures equal those of Sign-off run 8, and the ECO revision's those of ECO sign-off run 4, but for the synthesis's cell count (84,254), the undecided registers (26) and the mutants caught (29 of 30, survivor 26 caught). runs/signoff.csv holds the ECO level's figures from this run. The signoff command installed was 1.6d.
+
+Released files
+~~~~~~~~~~~~~~
+
+The SHA-256 of each released layout, so that an integrator can tell which layout a view came from. The run rebuilt each of them byte for byte; the GDS is also the views' ``unakite_lsc.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - base (``build/``)
+     - ECO revision (``build/eco/``)
+   * - routed DEF
+     - ``pnr/9_final.def``: 512064ce7e00a0eb72c05bfbfe87192bb800f942b3d3ff1a51b9b63aa9348624
+     - ``pnr/eco_3_final.def``: adc8efbddaa32d07b0eb10826794895dd076eb760ec1a0de6f65a269245dd53e
+   * - GDS
+     - ``views/unakite_lsc.gds``: fb9f325642b05b9532ea11395f981c034df1fe3a0703b1a4aa2d554489def61e
+     - ``views/unakite_lsc.gds``: 710fc6a74fb6237268e3bb36e2c96c0bc83596a10ffda6f37bb15bf70a2099b6
+   * - synthesized netlist (``files.synth``)
+     - ``synth/unakite_lsc.v``: 6f550c7cfdef6c80511f06121f2b92e76d9380753a3a3d6de0070ad467eba620
+     - ``synth/unakite_lsc.v``: 9cf7345b78e6f1356aaf9099b63f7ffe0d6763f11467ee1ac6008c0622eedb37
+
+The GDS files of release 1.0 had time stamps, so their bytes differ from these in the date records only; their routed DEFs are the ones above.
+
+DRC windows
+~~~~~~~~~~~
+
+The sign-off's DRC draws 77 of the die's 384 windows by its seed. On each released layout three draws passed, the default one and ``--seed 2`` and ``--seed 3``, with 0 violations each. Together they cover 175 of the 384 windows, on each layout, counted from the window clips that the draws wrote (Sign-off run 9, DRC windows); the draw follows the seed, so both layouts' draws cover the same 175. The other 209 windows were not checked by the deck.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO revision is not signed off. The sign-off's equivalence check leaves 26 of 18,613 registers undecided (18 bits of ``u_decp.syndrome_values`` and 8 of ``u_write.dfi1_wrdata``), with none different, against the synthesis built like the base's; the best of the recorded runs was 21 against the plain synthesis. The same check under signoff 1.6d, run again before the release run, left the same 26. The row stays in the pending list as a ``tool:`` row; ``make eco-equivalence`` proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL.
+- ``make eco-equivalence-selftest`` fails: the direct proof finds the planted fault ``credit_and_return`` but gives no answer on ``credit_two_at_one`` and ``merged_on_one_credit``, so ``make eco-check-selftest`` fails with it. The two-step chain finds all three.
+- Mutation survivor 28 of both revisions cannot be killed (bit 3 of a sum that is at most 5).
+- The DRC deck checked 175 of the 384 windows of each released layout.
+- The SRAM macros have typical Liberty only, so every figure of a macro path is an estimate.
+
+
+Release 1.0
+-----------
+
+Release 1.0 holds both revisions of the block: the base, and the ECO revision for the scheduler that holds a merged pair in two slots. It is commit b5dd8a0, which adds the records of the runs below to the commits that they were made from; nothing that builds a layout or a view changed after cdbb4b1 for the base or after 4487d7d for the ECO revision.
 
 The base is released: its release run passed ``signoff run --release``. The ECO revision is delivered with it but is not signed off: its sign-off ended ``SIGNOFF OPEN`` on one item, the equivalence check's 21 undecided registers, which the pending list holds as a ``tool:`` row with the own proof in its place. A release run fails on any open item, so ``signoff run --release`` was not run on the ECO revision.
 
-The release runs
-----------------
+The release runs of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions were built in one clean checkout with an empty build folder, by the commands that the README gives, at ``THREADS=8``.
 
@@ -36,15 +123,15 @@ Between cdbb4b1 and 4487d7d only the documents, the records, the tools notes, th
 
 Every figure of the README's targets table is one that these runs printed, or an own check's that names its run.
 
-Checks beside the sign-off
---------------------------
+Checks beside the sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The read-back of the hand-off views passed for both revisions (``READBACK PASS``).
 - The ECO proof (``make eco-equivalence``) passes in two steps: the synthesis of the patched RTL against that RTL, and the ECO layout's netlist against that synthesis register by register. Its four bad inputs were found NOT EQUIVALENT (ECO for the two-slot scheduler, The credit registers paired by name).
 - The sign-off's DRC draws 77 of the 384 windows. Two more draws (``--seed 2`` and ``--seed 3``) passed on the released base layout (0 violations each, 97,834 and 101,509 markers of rules that stock blocks break too, Sign-off run 7) and on the released ECO layout (0 violations each, 98,161 and 101,615 markers, at 671ba71).
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The ECO revision's sign-off: the sign-off's equivalence check leaves 21 of 18,613 registers undecided (14 bits of ``u_decp.syndrome_values`` and 7 of ``u_write.dfi1_wrdata``), ends of XOR trees that the synthesis of the patched RTL maps unlike the base's synthesis kept in the ECO layout. ``make eco-equivalence`` proves them, with every other register, in two steps, but the sign-off's verdict stays ``SIGNOFF OPEN`` and the ECO revision has no release run.
 - The direct proof of the ECO netlist against the patched RTL (``make eco-equivalence-rtl``) and its three planted faults (``make eco-equivalence-selftest``) give no answer on the final base, two of the three faults included.
