@@ -14,12 +14,12 @@ The block is delivered in two revisions, one for each revision of the scheduler.
      - sign-off
    * - base
      - holds a merged BL16 pair in one queue slot a subchannel
-     - routed layout of commit 1de38ef, rebuilt byte for byte from a clean checkout of cdbb4b1
-     - Sign-off run 8, ``SIGNOFF PASS`` with the release bars (and Sign-off run 7)
+     - routed layout of commit 1de38ef, rebuilt byte for byte from a clean checkout of 3e69d32 (release 1.1)
+     - Sign-off run 9, ``SIGNOFF PASS`` with the release bars (and Sign-off runs 7 and 8)
    * - ECO
      - holds a merged pair in two queue slots a subchannel
-     - the routed base above changed by the ECO (153 cells added, none moved), built and judged at 4487d7d
-     - ECO sign-off run 4, ``SIGNOFF OPEN`` (equivalence under a ``tool:`` row)
+     - the routed base above changed by the ECO (153 cells added, none moved), the layout of 671ba71, rebuilt byte for byte and judged at 3e69d32 (release 1.1)
+     - ECO sign-off run 5, ``SIGNOFF OPEN`` (equivalence under a ``tool:`` row)
 
 The base is signed off and released. The ECO revision is not signed off, and what stays open is listed under What is not signed off.
 
@@ -171,28 +171,43 @@ Hand-off views
      - ECO
    * - ``unakite_lsc.gds``
      - the routed block with the cells merged in; the macros are empty cells named after their LEF
-     - cdbb4b1, final layout (that of 1de38ef), Sign-off run 8
-     - 4487d7d, ECO layout, ECO sign-off run 4
+     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
+     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
    * - ``unakite_lsc.lef``
      - abstract with signal pins, supply straps and obstructions
-     - cdbb4b1, final layout (that of 1de38ef), Sign-off run 8
-     - 4487d7d, ECO layout, ECO sign-off run 4
+     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
+     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
    * - ``unakite_lsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of the block in ``func`` mode, one corner a file
-     - cdbb4b1, final layout (that of 1de38ef), Sign-off run 8
-     - 4487d7d, ECO layout, ECO sign-off run 4
+     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
+     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
    * - ``unakite_lsc.v``
      - the routed gate-level netlist without fill and tap cells
-     - cdbb4b1, final layout (that of 1de38ef), Sign-off run 8
-     - 4487d7d, ECO layout, ECO sign-off run 4
+     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
+     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
    * - ``unakite_lsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics extracted from the routed block
-     - cdbb4b1, final layout (that of 1de38ef), Sign-off run 8
-     - 4487d7d, ECO layout, ECO sign-off run 4
+     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
+     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
    * - ``unakite_lsc_func.sdc``, ``unakite_lsc_shift.sdc``
      - constraints of the block by mode, with the port budgets resolved against its registers
-     - cdbb4b1, final layout (that of 1de38ef), Sign-off run 8
-     - 4487d7d, ECO layout, ECO sign-off run 4
+     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
+     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+
+To tell which layout a view came from, the GDS and the routed DEF of each released layout have these SHA-256 (the release note, Release 1.1, Released files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - base
+     - ECO
+   * - ``unakite_lsc.gds`` (no time stamps)
+     - fb9f325642b05b9532ea11395f981c034df1fe3a0703b1a4aa2d554489def61e
+     - 710fc6a74fb6237268e3bb36e2c96c0bc83596a10ffda6f37bb15bf70a2099b6
+   * - routed DEF, from which every view is written
+     - 512064ce7e00a0eb72c05bfbfe87192bb800f942b3d3ff1a51b9b63aa9348624
+     - adc8efbddaa32d07b0eb10826794895dd076eb760ec1a0de6f65a269245dd53e
 
 Each Liberty view is written in a session that has only its own corner's cell libraries loaded, besides the macros' typical views. With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip level. The views are written from the ``func`` constraints without their driving cells, so the chip's own drivers are not counted twice. The SDC views keep the block's driving cell (``BUFx4_ASAP7_75t_R``) and its 5 fF output load.
 
@@ -237,7 +252,7 @@ The Liberty views model ``func`` mode only. Scan shift at the chip level is time
 Clock latency and port timing
 -----------------------------
 
-The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 8 (cdbb4b1, the layout of 1de38ef), with a 20 ps transition at every input and 5 fF on every output. The ECO views of ECO sign-off run 4 give the same clock insertion within 0.1 ps; their port timing was compared with the base's in ECO sign-off run 3 (at most 0.8 ps apart) and not again.
+The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 9 (3e69d32, the layout of 1de38ef), with a 20 ps transition at every input and 5 fF on every output; they equal those of Sign-off run 8. The ECO views of ECO sign-off run 5 give the same clock insertion within 0.1 ps and each port's setup, hold and clock-to-output times within 0.4 ps of the base views' in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +330,7 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - 455.2, 431.7 ps
      - 242.7, 234.5 ps
 
-With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 57 ps of hold slack and 185 ps of setup slack at every corner, in the base and in the ECO views of ECO sign-off run 3.
+With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 57 ps of hold slack and 185 ps of setup slack at every corner, in the base views of Sign-off run 9 and in the ECO views of ECO sign-off runs 3 and 5.
 
 Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads more setup slack and less hold slack on the same layouts.
 
@@ -329,15 +344,15 @@ Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these
    * - base
      - +34.6 ps
      - +14.3 ps
-     - +52.2 and +11.4 ps (Sign-off run 8)
+     - +52.2 and +11.4 ps (Sign-off run 9)
    * - ECO
      - +27.3 ps
      - +14.3 ps
-     - +52.1 and +11.4 ps (ECO sign-off run 4)
+     - +52.1 and +11.4 ps (ECO sign-off run 5)
 
 What is not signed off
 ----------------------
 
-The base is signed off and released (Sign-off run 8, ``SIGNOFF PASS`` with the release bars). The ECO revision is not:
+The base is signed off and released (Sign-off run 9, ``SIGNOFF PASS`` with the release bars). The ECO revision is not:
 
-- ECO sign-off run 4 ended ``SIGNOFF OPEN``: the sign-off's equivalence check leaves 21 of 18,613 registers undecided against the synthesis of the patched RTL (14 bits of ``u_decp.syndrome_values`` and 7 of ``u_write.dfi1_wrdata``), and finds no difference. The project's own proof, ``make eco-equivalence``, proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL; it holds ``test_mode`` at 0, so test mode rests on the scan shift check. Every other check of the run passes.
+- ECO sign-off run 5 ended ``SIGNOFF OPEN``: the sign-off's equivalence check leaves 26 of 18,613 registers undecided against the synthesis of the patched RTL built like the base's (18 bits of ``u_decp.syndrome_values`` and 8 of ``u_write.dfi1_wrdata``), and finds no difference. The project's own proof, ``make eco-equivalence``, proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL; it holds ``test_mode`` at 0, so test mode rests on the scan shift check. Every other check of the run passes.
