@@ -15,7 +15,7 @@ include tools/gate_sim.mk
 
 CONFIG = signoff/unakite_lsc.toml
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-SDC_FILES = constraints/func.sdc constraints/shift.sdc
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/macros.sdc
 SIM_LIBRARIES = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v) $(wildcard tb/models/*.v)
 
 STAMPS = $(BUILD_DIR)/stamps
@@ -35,7 +35,7 @@ ECO_CI_GROUPS ?= design,bench
         eco-own-checks eco-signoff trace-compare eco-trace-compare trace-compare-fault \
         eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before \
         views-readback eco-views-readback views-readback-selftest \
-        pick-loop-path eco-pick-loop-path \
+        pick-loop-path eco-pick-loop-path corner-scale macro-paths eco-macro-paths \
         eco-equivalence-selftest eco-check-selftest eco-equivalence-synthesis eco-equivalence-layout \
         eco-equivalence-rtl eco-equivalence-layout-case eco-equivalence-chain-selftest
 
@@ -52,7 +52,7 @@ define stamp
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc FORCE
+$(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(SYNTH)/unakite_lsc.v: $(STAMPS)/synth.sha
@@ -336,6 +336,27 @@ endef
 pick-loop-path: $(PNR)/9_final.odb
 	$(call pick_loop_path,$<,$(CHECKS))
 
+# MACRO CORNER SCALE
+# The ratio of the kit's standard-cell delays from TT to SS and to FF, from
+# which the constraints take the macros' scale.
+corner-scale:
+	python3 scripts/corner_scale.py
+
+# MACRO PATHS ON THE ROUTED LAYOUT
+# Worst paths into and out of the macros by check and scene, on the extracted
+# wires, with the tree's constraints or those that FUNC_SDC and SHIFT_SDC name.
+# $(call macro_paths,DATABASE,SPEF,REPORT_DIR)
+define macro_paths
+	@mkdir -p $(3)
+	IN_DB=$(1) SPEF=$(2) REPORT=$(3)/macro_paths.rpt \
+	  $(call place_and_route,scripts/macro_paths.tcl,$(3)/macro_paths.log) \
+	  || { tail -20 $(3)/macro_paths.log; exit 1; }
+	@grep '^worst' $(3)/macro_paths.rpt
+endef
+
+macro-paths: $(PNR)/9_final.odb
+	$(call macro_paths,$<,$(PNR)/9_final.spef,$(CHECKS))
+
 # MURPHI MODELS, outside CI
 MODELS = $(wildcard model/murphi/*.m)
 
@@ -442,7 +463,7 @@ define synthesize_copy
 	  || { tail -20 $(1)/synth/synth.log; exit 1; }
 endef
 
-SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc $(SYNTH)/choices.txt
+SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(SYNTH)/choices.txt
 
 $(ECO)/synth/unakite_lsc.v: $(ECO_SOURCES)/design.json $(SYNTH_INPUTS)
 	$(call synthesize_copy,$(ECO))
@@ -481,6 +502,9 @@ eco-equivalence-rtl: $(ECO_NETLIST) $(ECO)/synth/unakite_lsc.v
 
 eco-pick-loop-path: $(ECO_PNR)/eco_3_final.odb
 	$(call pick_loop_path,$<,$(ECO)/checks)
+
+eco-macro-paths: $(ECO_PNR)/eco_3_final.odb
+	$(call macro_paths,$<,$(ECO_PNR)/eco_3_final.spef,$(ECO)/checks)
 
 # ECO SIGN-OFF
 # The revision's own sign-off configuration, with the locked limits and the
@@ -606,6 +630,9 @@ check-selftest: $(SIM_CELLS) $(PNR)/4_scan_stitch.odb
 	grep -q "constraint that matches nothing" $(BUILD_DIR)/stage_reports_case.log
 	grep -q "no line '\[INFO PSM-0040\] All shapes on net VSS" $(BUILD_DIR)/stage_reports_case.log
 	grep -q "overlap" $(BUILD_DIR)/stage_reports_case.log
+	@mkdir -p $(CHECKS)
+	! IN_DB=$(PNR)/4_scan_stitch.odb $(call place_and_route,tests/cases/sdc/unknown_corner.tcl,$(CHECKS)/sdc_corner_case.log)
+	grep -q "no macro scale for corner typical" $(CHECKS)/sdc_corner_case.log
 	@mkdir -p $(XCHECK)
 	printf '%s\n' $(filter-out rtl/lsc_reset_sync.sv,$(RTL_FILES)) \
 	  tests/cases/xcheck/lsc_reset_sync_stuck.sv tests/xcheck/tb_xcheck.sv > $(XCHECK)/bad.f

@@ -26,10 +26,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macros have a typical view only, so their delays get twice the margin.
-set macro_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_delay $macro_cells
-set_timing_derate -late 1.10 -cell_delay $macro_cells
+# The macros' derates depend on the corner
+source constraints/macros.sdc
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -11,6 +11,7 @@ proc corner_libraries {corner} {
 # corner in one session. Shift mode counts for hold repair, since only there
 # the reset inputs have a hold check.
 set scenes {func_slow func_fast shift_slow shift_fast}
+set corner_names {slow SS typical TT fast FF}
 
 proc load_stage_scenes {} {
   read_db $::env(IN_DB)
@@ -20,19 +21,23 @@ proc load_stage_scenes {} {
   read_parasitics_model
 }
 
-# The constraints are read again once the tree is built, into the scenes
-# that the first reading defined.
+# Each scene reads its mode's constraints on its own, since the macros'
+# derates depend on the corner. The constraints are read again once the tree
+# is built, into the scenes that the first reading defined.
 proc read_mode_constraints {} {
-  foreach mode {func shift} {
-    read_sdc -mode $mode [set ::${mode}_sdc]
+  foreach scene $::scenes {
+    lassign [split $scene _] mode corner
+    set ::SIGNOFF_CORNER [dict get $::corner_names $corner]
+    read_sdc -mode $scene [set ::${mode}_sdc]
   }
+  set ::SIGNOFF_CORNER SS
   if {[llength [sta::scenes]] < [llength $::scenes]} {
     foreach scene $::scenes {
       lassign [split $scene _] mode corner
-      define_scene $scene -mode $mode -liberty [corner_libraries $corner]
+      define_scene $scene -mode $scene -liberty [corner_libraries $corner]
     }
   }
-  set_mode func
+  set_mode func_slow
 }
 
 # REPAIR

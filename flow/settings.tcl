@@ -14,6 +14,10 @@ set design_name unakite_lsc
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 
+# The constraints scale the macros by the corner that the session times. A
+# stage that loads one corner loads the slow one.
+set ::SIGNOFF_CORNER SS
+
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \

@@ -6,6 +6,7 @@ source flow/closure.tcl
 # shift constraints need a session of their own as well, since the two
 # modes' constraints would mix in one.
 set corner $::env(CORNER)
+set ::SIGNOFF_CORNER [dict get $corner_names $corner]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set stem $::env(OUT_DB)
 set view_dir [file dirname $stem]
