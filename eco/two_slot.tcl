@@ -27,6 +27,29 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# A scan input, or a buffer or hold delay cell that feeds only scan inputs,
+# as hold repair puts on the scan path, carries no function.
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(HB[0-9]|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach load [[pin_net $inst Y] getITerms] {
+    if {[$load getInst] eq $inst || ![$load isInputSignal]} {
+      continue
+    }
+    if {![scan_only $load]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 set queue_depth 0
 while {[dict exists $registers "u_queue.oldest\[$queue_depth\]"]} {
   incr queue_depth
@@ -178,7 +201,7 @@ foreach n {0 1} {
   set gate ""
   foreach iterm [$nonzero_n($n) getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [lsearch -exact $new_cells $inst] >= 0} {
+    if {![$iterm isInputSignal] || [scan_only $iterm] || [lsearch -exact $new_cells $inst] >= 0} {
       continue
     }
     foreach other [$return_n($n) getITerms] {
@@ -231,7 +254,7 @@ foreach n {0 1} {
   foreach iterm [$nonzero_n($n) getITerms] {
     set inst [$iterm getInst]
     set pin_a [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || $pin_a eq "SI" || [lsearch -exact $new_cells $inst] >= 0
+    if {![$iterm isInputSignal] || [scan_only $iterm] || [lsearch -exact $new_cells $inst] >= 0
         || [lsearch -exact $availability_gates $inst] >= 0} {
       continue
     }
