@@ -88,9 +88,9 @@ $(eval $(call physical_stage,3_global_place,$(PNR)/2_scan_swap.odb,global_place)
 $(eval $(call physical_stage,4_scan_stitch,$(PNR)/3_global_place.odb,scan_stitch))
 $(eval $(call physical_stage,5_detail_place,$(PNR)/4_scan_stitch.odb,detail_place))
 $(eval $(call physical_stage,6_global_route,$(PNR)/5_detail_place.odb,global_route))
-$(eval $(call physical_stage,7_cts,$(PNR)/6_global_route.odb,cts))
+$(eval $(call physical_stage,7_cts,$(PNR)/6_global_route.odb,cts,flow/clock_trim.tcl))
 $(eval $(call physical_stage,8_route,$(PNR)/7_cts.odb,route))
-$(eval $(call physical_stage,8_repair,$(PNR)/8_route.odb,repair))
+$(eval $(call physical_stage,8_repair,$(PNR)/8_route.odb,repair,flow/clock_trim.tcl))
 $(eval $(call physical_stage,9_final,$(PNR)/8_repair.odb,final,scripts/check_final.tcl scripts/clock_arrivals.tcl))
 
 # GDS AND PICTURE

@@ -31,6 +31,7 @@ proc cell_places {block} {
 # and repaired once more, and only the nets of cells that the repair adds,
 # resizes or moves are routed again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set places_before [cell_places $block]
 set report [open $report_file a]
 puts $report "limit_violations_before [limit_violations]"
 close $report
@@ -39,8 +40,40 @@ tee -append -file $report_file {report_check_types -max_slew -max_capacitance -v
 foreach {layers share} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
-set places_before [cell_places $block]
 global_route -start_incremental
+
+# CLOCK TREE TRIM ON THE EXTRACTED WIRES
+# The trim after the tree reads global routes, and on the routed wires whole
+# branches can come out up to 17 ps from their clock's mean again. The tree
+# is trimmed once more on the extracted wires, by buffer size alone, and the
+# nets of the resized buffers are routed again with those of the repair
+# below. Sizing the clock gates as well moved the means of whole gated trees
+# at once and widened the tree, so the gates keep their size.
+source flow/clock_trim.tcl
+lassign [clock_tree_walk [mean_register_arrivals]] tree_order sink_mean
+set report [open $report_file a]
+set trimmed 0
+foreach inst $tree_order {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} {
+    continue
+  }
+  set sinks [tree_sinks $inst $sink_mean]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set before [sinks_gap $sinks]
+  if {abs($before) <= $trim_window} {
+    continue
+  }
+  set gap [best_size $inst $sinks $trim_cells $trim_slew]
+  incr trimmed
+  puts $report [format "routed_tree_trim %s %s to %s sinks %d gap_ps %.1f to %.1f" [$inst getName] \
+    $master [[$inst getMaster] getName] [llength $sinks] $before $gap]
+}
+puts $report "routed_tree_trim_count $trimmed"
+close $report
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_mode_constraints
