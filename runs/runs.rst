@@ -266,3 +266,23 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,845 routed
      - ECO sign-off runs, ECO sign-off run 5
+   * - release 1.1 layouts timed with the corner-scaled constraints (flow's timer and ``signoff run --only timing``)
+     - 3e69d32 with the constraints of 6deb436
+     - timing only, ``SIGNOFF PARTIAL``, 8 of 8 timing checks pass
+     - macro paths +23.8 routed (+138.8 before); sign-off +46.1 base, +44.3 ECO
+     - 0
+     - sign-off +11.4 at FF
+     -
+     -
+     -
+     - Macro paths at the corner scale
+   * - Sign-off run 10, the base on the corner-scaled constraints, ``--record``
+     - 6deb436
+     - GDS, whole sign-off, ``SIGNOFF PASS``; own clock tree check failed (34.6 ps over 30)
+     - +20.4 routed; sign-off +39.5
+     - 0
+     - +13.7 at FF; sign-off +13.1
+     -
+     - 0
+     - 18,834 routed
+     - Sign-off run 10, the base with the macros scaled by corner
