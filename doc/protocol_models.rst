@@ -278,7 +278,7 @@ Each decision is a candidate rule for the specification.
 Bench cases
 -----------
 
-Every counterexample above should have its own case in the testbench.
+Every counterexample above should have its own case in the testbench. The specification (Verification plan) lists the run that covers each and what it leaves out.
 
 .. list-table::
    :header-rows: 1

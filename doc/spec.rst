@@ -252,23 +252,64 @@ Memories
      - 1
      - ``lsc_ram_sp256x32``
 
-The simulation model of the register file in the kit is wrong and the one of the RAM ORs its writes, so we write new models for both macros. Both macros have typical Liberty only. Sign-off derates them by 10%, but ASAP7 cells slow by about 1.52 from TT to SS, so our budgets scale macro delays and constraints by 1.55. Figures that rest on a macro path are estimates.
+The simulation model of the register file in the kit is wrong and the one of the RAM ORs its writes, so we write new models for both macros.
+
+Both macros have typical Liberty only, which stands in at every corner. We take their scale to SS and FF from the kit's own standard cells (``make corner-scale``). Over the 1.5 million entries of the delay tables of the three threshold flavours that synthesis uses, the delays grow from TT to SS by a median of 1.39, and 90% of the entries grow by less than 1.52. From TT to FF they shrink by a median of 0.75, and 90% of the entries keep more than 0.70. With a small margin on each bound, the macros are scaled by 1.55 at SS and by 0.68 at FF.
+
+The constraints apply the scale to every arc of both macros in both modes, in the direction that is pessimistic for the check it serves, and the 5% OCV stays on top:
+
+- At SS the delays are derated late by 1.55 x 1.05 and the setup checks by 1.55.
+- At FF the delays are derated early by 0.68 x 0.95.
+- Otherwise the delays keep a 10% derate, and no hold check is taken below its typical value.
+
+The corner comes from the variable that the flow and the sign-off both set, and a corner without a scale stops the constraints. The scale is derived, not characterised, so every figure that rests on a macro path is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - macro figure
      - typical Liberty (ps)
-     - scaled by 1.55 (ps, estimate)
+     - SS, late (ps, estimate)
+     - FF, early (ps, estimate)
    * - clock to read data
      - 218
-     - 338
+     - 355
+     - 141
    * - input setup
      - 50
      - 78
+     - 50
    * - input hold
      - 50
-     - 50 at all corners
+     - 50
+     - 50
+
+With the scale, the worst macro paths of the routed layout of release 1.2 (timed by ``make macro-paths`` on the flow's extraction) have these slacks. All are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst slack (ps)
+     - path
+   * - into a macro, setup at SS
+     - +76.3
+     - ``u_queue.park_head[3]`` to the address of the map RAM
+   * - out of a macro, setup at SS
+     - +71.2
+     - map RAM read data to ``u_queue.has_buddy[21]``
+   * - into a macro, hold at FF
+     - +16.4
+     - ``u_switch.flip_write_data[18]`` to the write data of the map RAM
+   * - into a macro, hold at SS
+     - +96.6
+     - ``u_errors.access_wdata[29]`` to the write data of the counter RAM
+   * - out of a macro, hold at FF
+     - +106.6
+     - counter RAM read data to ``u_errors.read_held[13]``
+   * - out of a macro, hold at SS
+     - +140.1
+     - counter RAM read data to ``u_errors.read_held[29]``
 
 The input hold of about 50 ps costs delay cells on the macro inputs, placed in the channels beside the pins.
 
@@ -453,7 +494,49 @@ Two Murphi models run before the RTL of the queue, the scheduler interface and t
 - A message model of requests, credits, notices, DFI data, completions, the switch and the copy with its kept slots and queue entries, in which a message that a state does not expect is an error.
 - A pipeline model of the skid, the map look-up stage, the queue with its age and same-line bits, the credit reservation, the merge and the column-pair flip, cycle by cycle, with only the stalls and bypasses stated here.
 
-Both run at the smallest size at which requests collide (two ranks, one bank, one row of two column pairs). They check ownership of a column pair between the copy and the requests, data (a line is always read in the code it was written in), order (acceptance order of completions and same-line order) and freedom from deadlock. Each counterexample becomes a test case. The models have not run yet, so what they find and what they leave out will be added here.
+Both run at the smallest size at which requests collide (two ranks, one bank, one row of two column pairs). They check ownership of a column pair between the copy and the requests, data (a line is always read in the code it was written in), order (acceptance order of completions and same-line order) and freedom from deadlock. Both models have run at that size and finish without an error (Protocol models, Runs). Against the text of this specification as first written they gave four counterexamples, and each was closed by a rule that these sections now state (Protocol models, Findings and Decisions):
+
+- A copy write half is ready only together with its buddy, so the copy write always merges and never goes out as a lone BC8 write into an independent column pair.
+- The tag of an outstanding write is unique, because write data is pulled by its tag alone. Read tags may repeat.
+- Copy insertions and sequencer map writes are decided one cycle ahead, ``req_ready`` is low in a cycle in which the skid is full and cannot move, and a map window access holds the skid stage.
+- The mode of a header in a copying bank comes from the live copy position, not from the row pointer of its map word.
+
+The models leave out data values in the pipeline model, cycle timing in the message model, a second rank, the first column pair or row, ``COPY_INTERVAL`` above zero and a core reset in mid-traffic. The testbench runs that cover each counterexample, those of the seeded faults included, are listed below as far as the bench code shows them. Where a case arises only by chance or is left out, it is said.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - run
+     - what is not covered
+   * - lone copy write
+     - ``flips`` (``COPY_INTERVAL`` at zero, a credit on each subchannel), and the form of every copy write is checked in each run with a copy
+     - free credits are not steered to the cycle in which the first half enters
+   * - write tags
+     - every run with writes, whose home agent takes only free write tags, with a pull of a tag that has no write outstanding failing
+     - uniqueness holds by construction and is not asserted, and read tags meet outstanding tags only by chance
+   * - registered ready and stage holds
+     - ``switch``, with ``req_valid`` held high through the map writes and the copy insertions
+     - no run makes a map window access during traffic, so the forced access is never exercised
+   * - row pointer behind the copy position
+     - ``flips`` (a request accepted in the cycle before the last flip of a bank), and ``switch`` by chance
+     - no request to the row just copied and no window access in the cycle after a flip
+   * - no kept slots or entries, copy waiting on blocked requests (DR-6)
+     - ``copy_stress``
+     - no read queued before the copy reached its column pair, and a full set of request entries is not asserted
+   * - no reservation (DR-3)
+     - ``credits``, with the wait of the paired oldest entry bounded by an assertion
+     - none
+   * - flip misses the inserted entry, no re-read, flip by row (DR-5)
+     - ``flips`` (one column pair a row) and ``switch`` (two column pairs a row) by chance
+     - no request placed in the cycle of the copy write's pick or of the pointer write with two column pairs a row
+   * - reset skew
+     - none; ``resets`` releases the scheduler 5 cycles before and 6 cycles after the block
+     - the 13-cycle skew with the first credit 3 cycles after the block's release
+   * - poisoning and restart (DR-4, DR-7)
+     - ``switch``, with the poisoned line read back with ``cpl_error``, a second device and another rank crossing
+     - the mapped device is not made to cross again during or after the copy
+
 
 The coverage and mutant checks of sign-off run on these runs, mutants from the first landing whose testbench passes and coverage from RTL freeze. A surviving mutant is answered with a better test.
 
