@@ -3,7 +3,7 @@ Design review
 
 The architecture plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, covering ordinary operation, limits, errors and mode changes, and the budgets (area and pins against the floorplan, timing across boundaries and corners, clocks and power). They recomputed the budgets and reported only faults they could show with a failing case. The plan was then fixed, with no requirement eased, and the fixes are part of the specification. A second review of the plan found the cases SR-1 to SR-6.
 
-Each serious finding has a bench run, a protocol model, an own check or a flow stage that covers it, and the last column gives its last result with the run and the commit. The sign-off's bench check last ran all twelve runs of the base in Sign-off run 9 and of the ECO revision in ECO sign-off run 5 (both 3e69d32, the release run of release 1.1), where all pass. Both protocol models were last run at 958499b.
+Each serious finding has a bench run, a protocol model, an own check or a flow stage that covers it, and the last column gives its last result with the run and the commit. The sign-off's bench check last ran all twelve runs of the base in Sign-off run 11 and of the ECO revision in ECO sign-off run 6 (both ea3d6a1, the release run of release 1.2), where all pass. Both protocol models were last run at 958499b.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Each serious finding has a bench run, a protocol model, an own check or a flow s
      - Macro Liberty is typical only and sign-off derates it by 10%, while ASAP7 cells slow by about 1.52 to SS. Macro-path margins read about 90 ps too kind.
      - minor
      - Our budgets scale macro delays and constraints by 1.55 and mark macro-path figures as estimates.
-     - not run as planned. The constraints derate the macros by 10%, not 1.55, and no run records macro paths timed at that scale. Sign-off run 9 (3e69d32) marks macro paths as estimates
+     - Specification (Memories): the constraints scale the macros by corner, late by 1.55 at SS on delays and setup checks and early by 0.68 at FF on delays, with the 5% OCV on top (6deb436). Macro paths timed before and after (Macro paths at the corner scale): on the layouts of release 1.1 the worst path out of a macro at SS fell from +138.8 to +23.8 ps on the flow's extraction, and on the layout of release 1.2 (ea3d6a1) the worst slacks are +76.3 ps into and +71.2 ps out of a macro at SS, and +16.4 ps into and +106.6 ps out of one in hold at FF. Estimates, since the scale is derived
    * - DR-13
      - With three errors besides f, the T values can pass both ratio tests at j = f, where the divisor is zero.
      - minor
