@@ -287,3 +287,41 @@ What changed from ECO sign-off run 4:
 - Equivalence. Against the synthesis built like the base's the check leaves 26 registers undecided (18 bits of ``u_decp.syndrome_values``, 8 of ``u_write.dfi1_wrdata``), where it left 21 against the plain synthesis; ``points.txt`` lists the same 26 as the partial run of the same check on the same inputs before this run. The row stays in the pending list as a ``tool:`` row after three recorded attempts, with the own proof ``make eco-equivalence`` in its place, and ``signoff run --release`` was not run on the revision.
 - The ECO views' read-back gives the base's clock insertion within 0.1 ps and each port's setup and hold time within 0.4 ps of the base views' in Sign-off run 9; the slow view reads worst setup 27.3 ps and worst hold 26.5 ps, the fast one worst hold 14.3 ps.
 - The DRC's default draw passed with 0 violations and 92,108 markers of rules that stock blocks break too. With the draws ``--seed 2`` and ``--seed 3`` on this layout (ECO sign-off run 4) the three cover 175 of the 384 windows (Sign-off run 9, DRC windows).
+
+ECO sign-off run 6
+------------------
+
+The ECO level of the release run of release 1.2 (Sign-off run 11): ``make signoff SIGNOFF_FLAGS="--release -j 11" ECO_SIGNOFF_FLAGS="--record -j 11"`` from a clean clone of commit ea3d6a1 with an empty build folder, with signoff 1.6d installed. After the base level, the same command built the ECO layout on the new routed base (152 cells added and 4 removed by the script), its views, the synthesis of the patched RTL built like the base's, and the revision's bench (12 of 12 runs pass), read the views back, ran ``signoff run --record`` and the own checks, in 78 minutes.
+
+The ECO layout is byte for byte the one built beside it in the working checkout, on which the partial runs and DRC draws below were made: routed DEF SHA-256 a7f74fdcbf0a6981561901efd580ab7439c6e6122976bab0620f91a8c458f9c9, GDS 746e58eb25a4a4a98545af3d3c4983f18d41e35c351ff88e18bbe6ba8dedeb10, synthesis of the patched RTL e843be653e2cbfcd793296b9486949e48196303ac2d0bf8ef4341c8f0e09ee4b (84,298 cells by the size check).
+
+The verdict is ``SIGNOFF FAIL``: 27 checks pass, the frozen check failed and the equivalence check is open, and four have nothing to judge. Two items are not passed:
+
+- The frozen check failed on its own configuration: the list of base cells that the change may remove still named the cells of release 1.1 (``remap18134``, ``_17230_`` and two tie cells), while on the base of release 1.2 the script removes ``_17778_``, ``_17813_``, ``spare_flop_0_14918`` and ``spare_flop_1_14917``. Every other part of the check (ports, clock tree, pins, pin order, outline) passed. Commit 577120b names the new cells, and ``signoff run signoff/unakite_lsc_eco.toml --only frozen,goals`` on the identical ECO layout then passed the frozen check (7 of 7) with 154 cells added or moved (at most 300). The whole ECO sign-off was not run again with the corrected list.
+- The equivalence check leaves 14 of 18,613 registers undecided (10 bits of ``u_decp.syndrome_values`` and 4 of ``u_write.dfi1_wrdata``), with none different, as the partial run before it did. It is open under its ``tool:`` row, and ``make eco-equivalence`` proves the layout's netlist equal to the same synthesis register by register and that synthesis equal to the patched RTL.
+
+::
+
+    signoff 1.6d: unakite_lsc-eco (block, asap7)
+    PASS  bench        16 of 16 items passed, 253 s
+    FAIL  frozen       5 of 7 items passed, 680 s
+            fail placement: 4 changes: _17778_ (removed), _17813_ (removed), spare_flop_0_14918 (removed), spare_flop_1_14917 (removed)
+            fail listed: 4 frozen.except names that match no change: remap18134, _17230_, spare_flop_0_14572, spare_flop_1_14571
+    PASS  slack        36 of 36 items passed, 1482 s
+    PASS  mutants      2 of 2 items passed, 1601 s
+    OPEN  equiv        5 of 6 items passed, 1880 s
+            error registers: 14 of 18613 registers' next states are undecided: u_decp.syndrome_values[19], ... [open: tool: ...]
+    PASS  sdc          21 of 21 items passed, 4242 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL unakite_lsc-eco (not signed off): 27 passed; failed: frozen; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+    READBACK PASS
+    VT MIX PASS SLVT 1.9% of 109980 cells, limit 28%
+    CLOCK TREE FAIL (clk skew 32.7 ps is over 30 ps)
+    SCAN PASS 8 chains, 2325 to 2326 flops
+    XCHECK PASS 612 cycles with every control output known
+
+Setup at SS is +38.9 ps and hold at FF +11.1 ps, the static drop 2.37% on VDD and 2.86% on VSS, 29 of 30 mutants (survivor 28) and 20 of 20 control mutants are caught, and 99.5% of lines and 98.7% of branches are covered. The pick loop has +15.1 ps at SS on the flow's extraction (``make eco-pick-loop-path``). ``--record`` wrote the revision's figures to runs/signoff.csv. The own clock tree check failed at 32.7 ps, as on the base.
+
+Two more DRC draws (``--seed 2`` and ``--seed 3``) passed on the identical ECO layout in the working checkout, with 0 violations (98,652 and 101,295 markers of rules that stock blocks break too), so the three draws cover the same 175 of the 384 windows as on the base.

@@ -163,7 +163,7 @@ No macro path failed, so no class needed a fix of its own. With the scaled arcs 
 
 The ECO script needed one change for the new base. Its hold repair put a delay cell (``hold24316``) after ``credit_nonzero[0]`` on the scan path to the next flop's SI pin, and the script stopped on it as a reader of the credit register that does not read the credit return. The script now passes over a buffer or delay cell whose loads are only scan inputs, as it did an SI pin. The ECO layout then added 152 cells on the base and removed 4, and the own proof ``make eco-equivalence`` passed in both steps.
 
-@SIGNOFF_AFTER@
+The release run timed the same layouts in the sign-off: setup +39.6 ps at SS and hold +11.1 ps at FF on the base (Sign-off run 11, ``SIGNOFF PASS`` with the release bars), and +38.9 and +11.1 ps on the ECO revision (ECO sign-off run 6), with every timing check passing on both.
 
 Not checked
 -----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 7, which the release runs Sign-off run 8 and Sign-off run 9 matched figure for figure, and ECO sign-off run 5). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 10, whose figures the release run Sign-off run 11 matched within the record check's bounds, and ECO sign-off run 6). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +286,23 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      - 18,834 routed
      - Sign-off run 10, the base with the macros scaled by corner
+   * - release run of release 1.2, Sign-off run 11: ``make signoff`` from a clean checkout, base with ``--release``
+     - ea3d6a1
+     - GDS, whole sign-off, ``SIGNOFF PASS`` with the release bars; own clock tree check failed (32.7 ps over 30)
+     - +17.4 routed; sign-off +39.6
+     - 0
+     - +11.5 at FF; sign-off +11.1
+     -
+     - 0
+     - 18,839 routed
+     - Sign-off run 11, the release run of release 1.2
+   * - ECO sign-off run 6, the ECO level of the same command, with ``--record``
+     - ea3d6a1
+     - ECO whole sign-off, ``SIGNOFF FAIL`` (frozen list of release 1.1; equivalence open, ``tool:``, 14 registers)
+     - +15.1 pick loop routed; sign-off +38.9
+     - 0
+     - sign-off +11.1
+     -
+     - 0
+     -
+     - ECO sign-off runs, ECO sign-off run 6

@@ -20,17 +20,17 @@ unakite_lsc-eco,bench_independent_lines_per_kcycle,998
 unakite_lsc-eco,bench_lone_paired_lines_per_kcycle,500
 unakite_lsc-eco,bench_merged_lines_per_kcycle,1000
 unakite_lsc-eco,bench_uncontended_read_latency_cycles,7
-unakite_lsc-eco,cell_area_um2,16078.2
+unakite_lsc-eco,cell_area_um2,16093.6
 unakite_lsc-eco,core_area_um2,36717.3
 unakite_lsc-eco,die_area_um2,37567.4
-unakite_lsc-eco,eco_cells_added_or_moved,155
+unakite_lsc-eco,eco_cells_added_or_moved,154
 unakite_lsc-eco,excepted_endpoints,8
 unakite_lsc-eco,exceptions,7
-unakite_lsc-eco,hold_slack_ns,0.011407
+unakite_lsc-eco,hold_slack_ns,0.011101
 unakite_lsc-eco,max_delays_ns,3.75
 unakite_lsc-eco,period_ns,1.25
-unakite_lsc-eco,power_mw,83.8207
-unakite_lsc-eco,setup_slack_ns,0.052061
-unakite_lsc-eco,synth_cells,84254
+unakite_lsc-eco,power_mw,83.89
+unakite_lsc-eco,setup_slack_ns,0.038923
+unakite_lsc-eco,synth_cells,84298
 unakite_lsc-eco,timed_endpoints,80096
-unakite_lsc-eco,wire_length_um,1.1488e+06
+unakite_lsc-eco,wire_length_um,1.15678e+06
