@@ -14,12 +14,12 @@ The block is delivered in two revisions, one for each revision of the scheduler.
      - sign-off
    * - base
      - holds a merged BL16 pair in one queue slot a subchannel
-     - routed layout of commit 1de38ef, rebuilt byte for byte from a clean checkout of 3e69d32 (release 1.1)
-     - Sign-off run 9, ``SIGNOFF PASS`` with the release bars (and Sign-off runs 7 and 8)
+     - routed layout of a clean checkout of ea3d6a1 (release 1.2), with the macros scaled by corner
+     - Sign-off run 11, ``SIGNOFF PASS`` with the release bars
    * - ECO
      - holds a merged pair in two queue slots a subchannel
-     - the routed base above changed by the ECO (153 cells added, none moved), the layout of 671ba71, rebuilt byte for byte and judged at 3e69d32 (release 1.1)
-     - ECO sign-off run 5, ``SIGNOFF OPEN`` (equivalence under a ``tool:`` row)
+     - the routed base above changed by the ECO (152 cells added and 4 removed by the script, 154 added or moved by the frozen check), built and judged at ea3d6a1 (release 1.2)
+     - ECO sign-off run 6, ``SIGNOFF OPEN`` (equivalence under a ``tool:`` row)
 
 The base is signed off and released. The ECO revision is not signed off, and what stays open is listed under What is not signed off.
 
@@ -171,30 +171,30 @@ Hand-off views
      - ECO
    * - ``unakite_lsc.gds``
      - the routed block with the cells merged in; the macros are empty cells named after their LEF
-     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
-     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+     - ea3d6a1, final layout, Sign-off run 11
+     - ea3d6a1, ECO layout, ECO sign-off run 6
    * - ``unakite_lsc.lef``
      - abstract with signal pins, supply straps and obstructions
-     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
-     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+     - ea3d6a1, final layout, Sign-off run 11
+     - ea3d6a1, ECO layout, ECO sign-off run 6
    * - ``unakite_lsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of the block in ``func`` mode, one corner a file
-     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
-     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+     - ea3d6a1, final layout, Sign-off run 11
+     - ea3d6a1, ECO layout, ECO sign-off run 6
    * - ``unakite_lsc.v``
      - the routed gate-level netlist without fill and tap cells
-     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
-     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+     - ea3d6a1, final layout, Sign-off run 11
+     - ea3d6a1, ECO layout, ECO sign-off run 6
    * - ``unakite_lsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics extracted from the routed block
-     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
-     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+     - ea3d6a1, final layout, Sign-off run 11
+     - ea3d6a1, ECO layout, ECO sign-off run 6
    * - ``unakite_lsc_func.sdc``, ``unakite_lsc_shift.sdc``
      - constraints of the block by mode, with the port budgets resolved against its registers
-     - 3e69d32, final layout (that of 1de38ef), Sign-off run 9
-     - 3e69d32, ECO layout (that of 671ba71), ECO sign-off run 5
+     - ea3d6a1, final layout, Sign-off run 11
+     - ea3d6a1, ECO layout, ECO sign-off run 6
 
-To tell which layout a view came from, the GDS and the routed DEF of each released layout have these SHA-256 (the release note, Release 1.1, Released files):
+To tell which layout a view came from, the GDS and the routed DEF of each released layout have these SHA-256 (the release note, Release 1.2, Released files):
 
 .. list-table::
    :header-rows: 1
@@ -203,13 +203,13 @@ To tell which layout a view came from, the GDS and the routed DEF of each releas
      - base
      - ECO
    * - ``unakite_lsc.gds`` (no time stamps)
-     - fb9f325642b05b9532ea11395f981c034df1fe3a0703b1a4aa2d554489def61e
-     - 710fc6a74fb6237268e3bb36e2c96c0bc83596a10ffda6f37bb15bf70a2099b6
+     - b7cc0700cdf333748502278a078b88af6ca3ea8ea48c4541b06d0b0e97c49b45
+     - 746e58eb25a4a4a98545af3d3c4983f18d41e35c351ff88e18bbe6ba8dedeb10
    * - routed DEF, from which every view is written
-     - 512064ce7e00a0eb72c05bfbfe87192bb800f942b3d3ff1a51b9b63aa9348624
-     - adc8efbddaa32d07b0eb10826794895dd076eb760ec1a0de6f65a269245dd53e
+     - 1690409134c392d1b3eca42857a969cb6710f3342b8cea6f6384e546e24f23e0
+     - a7f74fdcbf0a6981561901efd580ab7439c6e6122976bab0620f91a8c458f9c9
 
-Each Liberty view is written in a session that has only its own corner's cell libraries loaded, besides the macros' typical views. With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip level. The views are written from the ``func`` constraints without their driving cells, so the chip's own drivers are not counted twice. The SDC views keep the block's driving cell (``BUFx4_ASAP7_75t_R``) and its 5 fF output load.
+Each Liberty view is written in a session that has only its own corner's cell libraries loaded, besides the macros' typical views, with the constraints of that corner, so each view carries the macros scaled to its corner (Specification, Memories). With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip level. The views are written from the ``func`` constraints without their driving cells, so the chip's own drivers are not counted twice. The SDC views keep the block's driving cell (``BUFx4_ASAP7_75t_R``) and its 5 fF output load.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ Each Liberty view is written in a session that has only its own corner's cell li
      - FF
      - 0.77 V, 0 C
 
-The sign-off times both modes at all three corners, and the targets are setup at SS and hold at FF. The SRAM macros have a typical view only, which stands in at every corner, so the figures of macro paths are estimates. ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction.
+The sign-off times both modes at all three corners, and the targets are setup at SS and hold at FF. The SRAM macros have a typical view only, which stands in at every corner with the scale of the constraints, so the figures of macro paths are estimates. ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ The Liberty views model ``func`` mode only. Scan shift at the chip level is time
 Clock latency and port timing
 -----------------------------
 
-The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 9 (3e69d32, the layout of 1de38ef), with a 20 ps transition at every input and 5 fF on every output; they equal those of Sign-off run 8. The ECO views of ECO sign-off run 5 give the same clock insertion within 0.1 ps and each port's setup, hold and clock-to-output times within 0.4 ps of the base views' in the same run.
+The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 11 (ea3d6a1, release 1.2), with a 20 ps transition at every input and 5 fF on every output. The ECO views of ECO sign-off run 6 give the same clock insertion within 0.1 ps and each port's setup, hold and clock-to-output times within 0.1 ps of the base views' in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +262,13 @@ The Liberty views carry the clock insertion of the block from its clock pins to 
      - insertion at TT
      - insertion at FF
    * - ``clk``
-     - 241.4 to 300.6 ps
-     - 182.6 to 226.0 ps
-     - 148.9 to 183.9 ps
+     - 251.2 to 320.9 ps
+     - 190.8 to 246.4 ps
+     - 156.0 to 204.0 ps
    * - ``axi_clk``
-     - 285.2 to 302.4 ps
-     - 210.3 to 223.2 ps
-     - 164.9 to 175.8 ps
+     - 288.7 to 304.9 ps
+     - 213.0 to 224.8 ps
+     - 168.1 to 177.7 ps
 
 The lower figure is the shortest path, which the timer uses in setup, and the higher the longest, used in hold.
 
@@ -283,24 +283,24 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - FF setup, hold
    * - ``req_valid``
      - ``clk``, 500 ps
-     - 282.8, 101.9 ps
-     - 114.8, 80.7 ps
+     - 265.6, 109.1 ps
+     - 107.9, 87.6 ps
    * - ``sch0_rd_issue``
      - ``clk``, 450 ps
-     - -45.8, 141.6 ps
-     - -55.7, 104.7 ps
+     - -96.9, 186.4 ps
+     - -82.3, 132.3 ps
    * - ``dfi0_rddata[0]``
      - ``clk``, 625 ps
-     - -37.9, 130.8 ps
-     - -50.2, 101.9 ps
+     - -75.7, 164.6 ps
+     - -71.3, 120.5 ps
    * - ``ring_in_valid``
      - ``clk``, 600 ps
-     - -33.1, 123.0 ps
-     - -42.0, 103.3 ps
+     - -39.0, 162.4 ps
+     - -45.1, 123.7 ps
    * - ``axi_awvalid``
      - ``axi_clk``, 1000 ps
-     - -50.5, 165.8 ps
-     - -49.1, 108.8 ps
+     - -52.6, 166.9 ps
+     - -51.3, 111.0 ps
 
 .. list-table::
    :header-rows: 1
@@ -311,26 +311,26 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - FF clock-to-output, late and early
    * - ``cpl_valid``
      - ``clk``, 500 ps
-     - 491.2, 457.9 ps
-     - 273.7, 260.0 ps
+     - 511.8, 471.7 ps
+     - 281.7, 266.0 ps
    * - ``sch0_cmd_valid``
      - ``clk``, 450 ps
-     - 568.5, 522.7 ps
-     - 311.5, 295.1 ps
+     - 591.2, 543.4 ps
+     - 326.8, 309.7 ps
    * - ``dfi0_wrdata[0]``
      - ``clk``, 625 ps
-     - 523.4, 485.6 ps
-     - 278.9, 267.5 ps
+     - 543.4, 504.1 ps
+     - 294.4, 281.6 ps
    * - ``ring_out_valid``
      - ``clk``, 600 ps
-     - 453.8, 428.4 ps
-     - 251.6, 241.7 ps
+     - 456.3, 433.0 ps
+     - 257.6, 248.0 ps
    * - ``axi_rdata[0]``
      - ``axi_clk``, 1000 ps
-     - 455.2, 431.7 ps
-     - 242.7, 234.5 ps
+     - 455.7, 432.8 ps
+     - 244.5, 235.9 ps
 
-With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 57 ps of hold slack and 185 ps of setup slack at every corner, in the base views of Sign-off run 9 and in the ECO views of ECO sign-off runs 3 and 5.
+With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 56 ps of hold slack and 193 ps of setup slack at every corner, in the base views of Sign-off run 11 and in the ECO views of ECO sign-off run 6.
 
 Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads more setup slack and less hold slack on the same layouts.
 
@@ -342,17 +342,17 @@ Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these
      - hold at FF, read-back
      - setup at SS and hold at FF, sign-off
    * - base
-     - +34.6 ps
-     - +14.3 ps
-     - +52.2 and +11.4 ps (Sign-off run 9)
+     - +19.9 ps
+     - +11.5 ps
+     - +39.6 and +11.1 ps (Sign-off run 11)
    * - ECO
-     - +27.3 ps
-     - +14.3 ps
-     - +52.1 and +11.4 ps (ECO sign-off run 5)
+     - +17.9 ps
+     - +11.5 ps
+     - +38.9 and +11.1 ps (ECO sign-off run 6)
 
 What is not signed off
 ----------------------
 
-The base is signed off and released (Sign-off run 9, ``SIGNOFF PASS`` with the release bars). The ECO revision is not:
+The base is signed off and released (Sign-off run 11, ``SIGNOFF PASS`` with the release bars). The ECO revision is not:
 
-- ECO sign-off run 5 ended ``SIGNOFF OPEN``: the sign-off's equivalence check leaves 26 of 18,613 registers undecided against the synthesis of the patched RTL built like the base's (18 bits of ``u_decp.syndrome_values`` and 8 of ``u_write.dfi1_wrdata``), and finds no difference. The project's own proof, ``make eco-equivalence``, proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL; it holds ``test_mode`` at 0, so test mode rests on the scan shift check. Every other check of the run passes.
+- ECO sign-off run 6 ended ``SIGNOFF OPEN``: the sign-off's equivalence check leaves 14 of 18,613 registers undecided against the synthesis of the patched RTL built like the base's (10 bits of ``u_decp.syndrome_values`` and 4 of ``u_write.dfi1_wrdata``), and finds no difference. The project's own proof, ``make eco-equivalence``, proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL; it holds ``test_mode`` at 0, so test mode rests on the scan shift check. Every other check of the run passes.

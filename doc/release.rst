@@ -3,6 +3,86 @@ Releases
 
 Each release is named by its commit. The newest comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ea3d6a1, the commit of its release run: its layouts, views and sign-off runs come from a clean checkout of it. The commits after it add the records of those runs and the documents, and one correction of the ECO sign-off configuration (577120b), which changes no layout, view or netlist. The RTL is that of release 1.1. The constraints changed, so synthesis and both layouts are new.
+
+The base is signed off with the release bars. The ECO revision is delivered with it and is **not signed off**. Its sign-off ended ``SIGNOFF FAIL``, on the frozen check, whose list of the base cells that the change removes still named those of release 1.1, and on the equivalence check, which leaves 14 of 18,613 registers undecided under its ``tool:`` row. With the list corrected at 577120b the frozen check passes in a partial run, and the whole ECO sign-off was not run again.
+
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The constraints scale the SRAM macros by corner from their typical view: delays and setup checks late by 1.55 at SS, delays early by 0.68 at FF, with the 5% OCV on top, and hold checks at their typical value (commit 6deb436; Specification, Memories). The flow times each scene with its own corner's constraints, and the hand-off Liberty of each corner is written with them. ``make corner-scale`` derives the ratio from the kit's cells, and ``make macro-paths`` and ``make eco-macro-paths`` list the worst macro paths of each class.
+- Synthesis and the layout were rebuilt on the new constraints. The worst macro paths of the base are +76.3 ps into and +71.2 ps out of a macro in setup at SS, and +16.4 ps into and +106.6 ps out of one in hold at FF, on the flow's extraction (Macro paths at the corner scale). The worst path out of a macro had +138.8 ps on the layout of release 1.1 under the old constraints and +23.8 ps under the new ones.
+- The repair stage after routing trims the clock tree once more on the extracted wires (commit a48fab1). The own clock tree check still fails: 32.7 ps between two registers of ``clk``, over its bar of 30 ps (Sign-off run 10, Clock tree skew).
+- The ECO script passes over a reader of a credit register that feeds only scan inputs, such as a hold delay cell on the scan path (commit cb89e0b).
+
+The release run
+~~~~~~~~~~~~~~~
+
+One command from a clean clone of commit ea3d6a1 with an empty build folder, with no argument but the sign-off flags:
+
+::
+
+    make signoff SIGNOFF_FLAGS="--release -j 11" ECO_SIGNOFF_FLAGS="--record -j 11"
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off run
+     - verdict
+     - time
+   * - base
+     - Sign-off run 11
+     - ``SIGNOFF PASS`` with the release bars: 29 checks pass, the record check among them; read-back of the views and four-state check passing; the own clock tree check failed (32.7 ps over 30)
+     - 104 min, from the RTL
+   * - ECO
+     - ECO sign-off run 6
+     - ``SIGNOFF FAIL`` with ``--record``: 27 checks pass; frozen failed on its list of removed base cells, which named those of release 1.1; equivalence open under its ``tool:`` row (14 undecided registers); read-back of the views passing; the own clock tree check failed (32.7 ps over 30)
+     - 78 min, on the base above
+
+``make signoff`` ran for 178 minutes and ended with ``levels failed: base ECO``: the base level on its own clock tree check, and the ECO level on that check and on its sign-off verdict. The base is signed off all the same, since its sign-off passed with the release bars; the own check is a listed miss. runs/signoff.csv holds the base figures of Sign-off run 10 and the ECO level's figures from this run. The signoff command installed was 1.6d.
+
+Released files
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - base (``build/``)
+     - ECO revision (``build/eco/``)
+   * - routed DEF
+     - ``pnr/9_final.def``: 1690409134c392d1b3eca42857a969cb6710f3342b8cea6f6384e546e24f23e0
+     - ``pnr/eco_3_final.def``: a7f74fdcbf0a6981561901efd580ab7439c6e6122976bab0620f91a8c458f9c9
+   * - GDS
+     - ``views/unakite_lsc.gds``: b7cc0700cdf333748502278a078b88af6ca3ea8ea48c4541b06d0b0e97c49b45
+     - ``views/unakite_lsc.gds``: 746e58eb25a4a4a98545af3d3c4983f18d41e35c351ff88e18bbe6ba8dedeb10
+   * - synthesized netlist (``files.synth``)
+     - ``synth/unakite_lsc.v``: c9c37107a8622330d80f8172f0e47fac930a45b9d9a8d87e03be0b66e5203974
+     - ``synth/unakite_lsc.v``: e843be653e2cbfcd793296b9486949e48196303ac2d0bf8ef4341c8f0e09ee4b
+
+What differs from release 1.1: every file above, since synthesis and both layouts were rebuilt on the new constraints. The RTL, the bench, the outline, the pins, the power grid and the scan chains' lengths are unchanged.
+
+DRC windows
+~~~~~~~~~~~
+
+The default draw and the draws ``--seed 2`` and ``--seed 3`` passed with 0 violations on each released layout (Sign-off run 11, DRC windows; ECO sign-off run 6). They cover the same 175 of the 384 windows as in release 1.1, since the draw follows the seed and the die. The other 209 were not checked by the deck.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO revision is not signed off. Its whole sign-off has not run with the corrected frozen list. The sign-off's equivalence check leaves 14 of 18,613 registers undecided (10 bits of ``u_decp.syndrome_values`` and 4 of ``u_write.dfi1_wrdata``), with none different, under its ``tool:`` row; ``make eco-equivalence`` stands in for it.
+- The own clock tree check fails on both revisions: 32.7 ps between two registers of ``clk`` against a bar of 30 ps, after two recorded attempts (Sign-off run 10, Clock tree skew). The sign-off's clocks check passes.
+- ``make eco-equivalence-selftest`` fails as in release 1.1, and ``make eco-check-selftest`` with it. It was not run again for this release.
+- Mutation survivor 28 of both revisions cannot be killed.
+- The DRC deck checked 175 of the 384 windows of each released layout.
+- The macro scale is derived from the kit's cells, so every figure of a macro path is an estimate.
+- The bench covers the protocol models' counterexamples in part only (Specification, Verification plan): no run makes a map window access during traffic, no run uses the 13-cycle reset skew, and several cases arise only by chance.
+
+
 Release 1.1
 -----------
 
