@@ -106,8 +106,14 @@ module lsc_regs (
   logic write_response;
   logic response_error;
   logic rdata_clk;
+  logic read_pending;
+  logic write_pending;
 
-  assign axi_idle    = ~axi_arready & ~axi_awready & ~request & ~axi_rvalid & ~axi_bvalid;
+  // axi_rst_n is asserted asynchronously, so the gates take the valid
+  // outputs low from the assertion, before the first edge clears the flags.
+  assign axi_rvalid  = read_pending & axi_rst_n;
+  assign axi_bvalid  = write_pending & axi_rst_n;
+  assign axi_idle    = ~axi_arready & ~axi_awready & ~request & ~read_pending & ~write_pending;
   assign start_read  = axi_idle & core_idle & axi_arvalid;
   assign start_write = axi_idle & core_idle & ~axi_arvalid & axi_awvalid & axi_wvalid;
 
@@ -120,20 +126,20 @@ module lsc_regs (
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      axi_arready <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready  <= 1'b0;
-      request     <= 1'b0;
-      axi_rvalid  <= 1'b0;
-      axi_bvalid  <= 1'b0;
+      axi_arready   <= 1'b0;
+      axi_awready   <= 1'b0;
+      axi_wready    <= 1'b0;
+      request       <= 1'b0;
+      read_pending  <= 1'b0;
+      write_pending <= 1'b0;
     end
     else begin
-      axi_arready <= start_read;
-      axi_awready <= start_write;
-      axi_wready  <= start_write;
-      request     <= ((axi_arready | axi_awready) & ~core_down) | (request & ~finish);
-      axi_rvalid  <= read_response | (axi_rvalid & ~axi_rready);
-      axi_bvalid  <= write_response | (axi_bvalid & ~axi_bready);
+      axi_arready   <= start_read;
+      axi_awready   <= start_write;
+      axi_wready    <= start_write;
+      request       <= ((axi_arready | axi_awready) & ~core_down) | (request & ~finish);
+      read_pending  <= read_response | (read_pending & ~axi_rready);
+      write_pending <= write_response | (write_pending & ~axi_bready);
     end
   end
 

@@ -118,7 +118,12 @@ module unakite_lsc #(
     .rst_n_out (core_rst_n)
   );
 
-  lsc_reset_sync u_axi_reset (
+  // An AXI reset takes the AXI side down at once, so that BVALID and RVALID
+  // are low from the assertion, and lets it out two axi_clk edges after the
+  // release.
+  lsc_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_axi_reset (
     .clk       (axi_clk),
     .test_mode (test_mode),
     .rst_n_in  (axi_rst_n),
