@@ -580,13 +580,14 @@ module lsc_switch_seq (
           if (grant_update) begin
             update_bank <= update_bank + 5'd1;
           end
+          // slots_read carries over, since the previous copy's last write
+          // may not yet have read its data from slots 62 and 63.
           if (start_copy) begin
             seq_state    <= SEQ_COPY;
             copy_step    <= COPY_WAIT_READS;
             copy_active  <= 1'b1;
             stop_ranks   <= 8'd0;
             since_insert <= 16'hFFFF;
-            slots_read   <= 2'b11;
           end
         end
 
