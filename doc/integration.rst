@@ -44,7 +44,7 @@ The two clocks are related, and the block times the paths between them as ordina
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized inside the block in two stages on their own clocks. Each can be asserted alone, and what the block does then is given in Unakite-LSC Interface (Clocks and resets). A core reset must last at least 4 ``clk`` cycles. The rules are the same in both revisions.
+``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and released inside the block through two synchronizer stages on their own clocks. Each can be asserted alone, and what the block does then is given in Unakite-LSC Interface (Clocks and resets). A core reset must last at least 4 ``clk`` cycles. The rules are the same in both revisions.
 
 The block restarts its credit counters at zero, so its neighbours on the core side must be reset with it:
 

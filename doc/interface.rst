@@ -3,7 +3,7 @@ Interface
 
 Unakite-LSC is seen by four neighbours: the home agent on the west edge (requests, write data and completions), the channel's command scheduler on the south edge (one link a subchannel), the DFI data buses on the east edge and the AXI4-Lite slave on the north edge. The mesh ring crosses the block north to south. This note gives what each port does and what the block does when requests meet, cycle by cycle where the bench needs it.
 
-A cycle is one period of ``clk``. "In cycle c" means the value is present during cycle c and is sampled at the rising edge that ends it. All outputs are driven straight from registers.
+A cycle is one period of ``clk``. "In cycle c" means the value is present during cycle c and is sampled at the rising edge that ends it. All outputs are driven straight from registers, except ``axi_bvalid`` and ``axi_rvalid``, which the AXI reset also gates.
 
 Clocks and resets
 -----------------
@@ -36,13 +36,13 @@ Clocks and resets
      - out
      - interrupt, level, high while any enabled interrupt status bit is set
 
-Each reset goes through a two-flop synchronizer on its own clock, so the logic behind it enters and leaves reset two cycles after the port. While ``test_mode`` is high the synchronizers are bypassed.
+Each reset goes through a two-flop synchronizer on its own clock. The core logic enters and leaves reset two ``clk`` cycles after ``rst_n``. The AXI side enters reset when ``axi_rst_n`` is asserted, whatever its length, and leaves it at the second ``axi_clk`` edge after the release. While ``test_mode`` is high the synchronizers are bypassed.
 
 Core reset alone
    A core reset must last at least 4 ``clk`` cycles. All traffic and configuration are dropped: the queue, the slot table, the credit counters (to zero), the completion buffer, the switch and copy state and every register return to their reset values. ``req_ready`` is low from the reset until the map and counter RAMs have been cleared, which takes 256 cycles after the reset ends. AXI accesses to any register are answered with SLVERR while the core is in reset, including an access that was in progress when the core reset was asserted. The AXI side is not in reset then, so it accepts the access and answers it. Accesses to the map and counter windows are answered with SLVERR until the clear is done. The ring is not reset.
 
 AXI reset alone
-   The transfer in progress on the AXI4-Lite port is ended without a response, and the slave returns to idle. The core keeps running. A register access that had already been passed to the core completes there, and its result is dropped. The first access after the AXI reset ends is served normally. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI side is in reset.
+   The transfer in progress on the AXI4-Lite port is ended without a response, and the slave returns to idle. ``axi_bvalid`` and ``axi_rvalid`` are low from the assertion of ``axi_rst_n`` for as long as it is low, and no response of a transfer that the reset ended is presented after the release. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from the first ``axi_clk`` edge after the assertion until the AXI side leaves reset. The core keeps running. A register access that had already been passed to the core completes there, and its result is dropped. The first access after the AXI reset ends is served normally.
 
 Integration rule for resets
    The home agent's request and completion ports and the scheduler link must be reset with ``rst_n`` on both sides. The scheduler returns its queue slots as credits after reset, and its first credit pulse must come at least 16 cycles after its own reset ends. The skew between the two sides' reset releases must stay below 14 cycles, so no credit is sent while the block's counters are still held in reset. The block ignores issue notifications and DFI read data for command ids that are not in its slot table.
@@ -244,6 +244,8 @@ Pick rules
 
 Accepted requests pass a header skid register and a map look-up stage before they enter the queue. A request accepted in cycle c is in the skid in cycle c + 1, reads the failed-device map in cycle c + 1, is in the look-up register in cycle c + 2 and enters the queue at the end of cycle c + 2, so that it can be picked in cycle c + 3 at the earliest. Its command is then at the scheduler port in cycle c + 4. The look-up stage holds when the map RAM is taken by the RAM clear or the switch sequencer, or when the copy engine inserts an entry in that cycle (one insertion a cycle, copy first).
 
+A hold stops only the map read. The header in the look-up register enters the queue in any cycle without a copy insertion or a map write to its address, even while another user has the map port. The next header reads the map when the look-up gets the port, and until then it waits in its queue entry, with the headers accepted after it behind it in acceptance order. ``req_ready`` does not fall for a hold, so each hold delays every later header by one cycle until a cycle without a request (a request accepted in cycle c is picked in cycle c + 4 at the earliest after one hold, and c + 5 after two).
+
 An entry's mode is set at insertion from the map word and the copy position of that cycle:
 
 - mode independent: independent;
@@ -293,7 +295,7 @@ The map holds a word for each rank and bank (address ``{rank, bank}``):
      - description
    * - 1:0
      - mode
-     - 0 independent, 1 copying, 2 paired
+     - 0 independent, 1 copying, 2 paired; 3 must not be written (the look-up takes it as paired)
    * - 6:2
      - device
      - the mapped (first failed) device f, 0 to 19
@@ -304,9 +306,9 @@ The map holds a word for each rank and bank (address ``{rank, bank}``):
      -
      - zero
 
-A switch is requested for a rank by a threshold crossing of one of its devices or by a write of the ``SWITCH`` register. If the rank is independent and has no switch pending or active, a pending bit and the device are recorded for it. If the rank is pending, being switched, copying or paired, the request only records a second failed device in ``SECOND_DEVICE`` and raises the second-device interrupt, unless the device is the rank's mapped device, in which case nothing happens. Decoding still erases only the mapped device.
+A switch is requested for a rank by a threshold crossing of one of its devices or by a write of the ``SWITCH`` register. If the rank is independent and has no switch pending or active, a pending bit and the device are recorded for it. If the rank is pending, being switched, copying or paired, the request only records a second failed device in ``SECOND_DEVICE`` and raises the second-device interrupt, unless the device is the rank's mapped device, in which case nothing happens. Decoding still erases only the mapped device. When a threshold crossing and a ``SWITCH`` write for one rank both wait to be recorded, the crossing is recorded first, so its device becomes f and the ``SWITCH`` device is recorded as the second device.
 
-Ranks are served one at a time, lowest pending rank first:
+Ranks are served one at a time, lowest pending rank first. The service of a rank includes its copy, and the next pending rank's service starts only after the served rank's last copy write has been picked:
 
 1. Picking stops for rank r from the second cycle after its service starts, and the pending bit clears. Its entries stay in the queue and new requests to it are still accepted.
 2. The block waits until every command of rank r that was picked has completed its data transfer (a read line decoded, a write line sent on DFI).
@@ -316,8 +318,8 @@ The copy engine then walks the rank bank by bank, row by row (``COPY_ROWS``) and
 
 1. The column pair becomes the one in copy: request entries to its lines are blocked, in the queue and at insertion.
 2. At least ``COPY_INTERVAL`` cycles after its previous insertion (there is no wait before the first reads), the engine inserts two copy reads (half 0 with slot 62 on subchannel 0, half 1 with slot 63 on subchannel 1, independent), in two consecutive cycles.
-3. Once both lines are in slots 62 and 63, and at least ``COPY_INTERVAL`` cycles after the reads, it inserts the two halves of the paired write, which merge at the pick.
-4. In the cycle the merged write is picked, every request entry of the column pair becomes paired with device f and is no longer blocked, and the next column pair becomes the one in copy, blocked from the next cycle. The engine waits until the write's data has been read from slots 62 and 63 before it inserts the next reads.
+3. Once both lines are in slots 62 and 63, and at least ``COPY_INTERVAL`` cycles after the second read's insertion, it inserts the two halves of the paired write, which merge at the pick.
+4. In the cycle the merged write is picked, every request entry of the column pair becomes paired with device f and is no longer blocked, and the next column pair becomes the one in copy, blocked from the next cycle. The engine waits until the write's data has been read from slots 62 and 63 before it inserts the next reads, also when they are the first reads of the next rank's copy.
 
 A copy line that was uncorrectable is written back poisoned (two check symbols other than f inverted in each codeword), so every later read of it reports an error. Its column pair's address is logged in ``POISON_ADDRESS`` and the poison interrupt is raised when the line arrives, once for each bad line. ``COPY_POSITION`` keeps the last column pair after the copy ends. A second-device request overwrites the rank's ``SECOND_DEVICE`` byte and raises the interrupt each time. After the last column of a row, the row pointer of the bank's map word is written. After the last row of a bank, the bank's mode becomes paired. After the last bank the copy-done interrupt is raised and the rank is paired.
 
@@ -326,7 +328,7 @@ The copy uses the two completion slots 62 and 63, which requests never use, so i
 Registers
 ---------
 
-AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes set, otherwise they are answered with SLVERR and change nothing. An address that is not a multiple of 4 gets SLVERR. A write to a read-only register gets OKAY and changes nothing. Range checks take the whole 32-bit word. One access is served at a time, and a write's address and data are accepted together, once both are valid. When a read and a write arrive in the same cycle the read is served first. Unmapped addresses answer SLVERR. Every register lives in the core domain.
+AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes set, otherwise they are answered with SLVERR and change nothing. An address that is not a multiple of 4 gets SLVERR. A write to a read-only register gets OKAY and changes nothing. Range checks take the whole 32-bit word of the registers that give a range, and ``SWITCH`` checks only its device field. Bits outside a register's fields are ignored on write and read as zero (``COPY_INTERVAL`` above [15:0], ``IRQ_ENABLE`` above [4:0], ``SWITCH`` other than [31], [10:8] and [4:0]), and a write is never refused for them. ``COPY_ROWS`` and ``COPY_COLUMNS`` are read again in every cycle of a copy, so they must be written only while no copy is active (``STATUS[2]`` low). One access is served at a time, and a write's address and data are accepted together, once both are valid. When a read and a write arrive in the same cycle the read is served first. Unmapped addresses answer SLVERR. Every register lives in the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +382,7 @@ AXI4-Lite, 12-bit byte addresses, 32-bit data. Writes must have all four strobes
      - ``COPY_INTERVAL``
      - RW
      - 0
-     - [15:0] least cycles between copy insertions
+     - [15:0] least cycles from the last insertion of a pair of copy entries to the next
    * - 0x024
      - ``SWITCH``
      - WO

@@ -229,7 +229,7 @@ Write tags
    Tags need not be unique, but a write's data is pulled by its tag alone. With two outstanding writes under one tag the home agent cannot tell which line to return, and the model reached a pull that named two writes. The home agent must keep the tag of every outstanding write unique. Reads may share tags.
 
 Registered ready and stage holds
-   ``req_ready`` is a register, but the look-up stage holds in the cycles of a copy insertion or a sequencer map write. A request accepted in such a cycle finds the skid still full. The model needs every hold cause decided one cycle ahead (the copy engine's insertions and the sequencer's map writes are scheduled by registers) and ``req_ready`` low for a cycle in which the skid is full and cannot move. A map window access that takes the RAM port also stops the skid from reading the map, which the specification does not list as a hold.
+   ``req_ready`` is a register, but the look-up stage holds in the cycles of a copy insertion or a sequencer map write. The model needs every hold cause decided one cycle ahead (the copy engine's insertions and the sequencer's map writes are scheduled by registers) and a skid that always moves on. In the RTL a header takes its queue entry in the skid cycle and waits there while the look-up holds, so ``req_ready`` does not fall for a hold. A map window access that takes the RAM port also stops the skid from reading the map, which the specification does not list as a hold.
 
 Row pointer behind the copy position
    The pointer write follows the flip that ends a row, and a forced window access can delay it by a further cycle. In that gap a header that read the old map word is past the re-read and enters with the old pointer. By the rule "rows below the row pointer are paired, the row in copy by column, rows above independent" it was placed independent and sent as a BL16 to a converted pair. We take the mode of a header in a copying bank from the live copy position alone. Column pairs before the position are paired, the one at it is blocked and the ones after it are independent. The row pointer then serves the map's other readers.
@@ -264,8 +264,8 @@ Each decision is a candidate rule for the specification.
      - new
    * - the tag of an outstanding write is unique
      - new
-   * - copy insertions and sequencer map writes are decided one cycle ahead, and ``req_ready`` is low when the skid is full and cannot move
-     - new
+   * - copy insertions and sequencer map writes are decided one cycle ahead, and a held header waits in its queue entry, so the skid always moves on and ``req_ready`` does not fall for a hold
+     - yes (Pick rules)
    * - a map window access holds the skid stage
      - new
    * - the mode of a header in a copying bank comes from the live copy position, not from the row pointer in its map word

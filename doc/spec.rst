@@ -346,7 +346,7 @@ The two clocks are related with a fixed phase. Crossings between them are timed 
      - 10 ns, 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Registers have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset get none. ``rst_n`` and ``axi_rst_n`` enter through ``lsc_reset_sync`` (two stages, bypassed by ``test_mode``).
+Registers have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. Datapath registers that need no reset get none. ``rst_n`` and ``axi_rst_n`` enter through ``lsc_reset_sync`` (two stages, bypassed by ``test_mode``). The AXI side's two stages are the kit's flops with asynchronous set and reset, which stay out of the scan chains, so an AXI reset takes effect at its assertion and ``axi_bvalid`` and ``axi_rvalid`` are gated by it.
 
 - A core reset alone drops all traffic and configuration, holds ``req_ready`` low until the RAM clear is done, and answers AXI accesses with SLVERR while the core is in reset and accesses to the RAM windows with SLVERR until the clear ends.
 - An AXI reset alone ends the AXI transfer in progress and leaves the core running.
@@ -498,7 +498,7 @@ Both run at the smallest size at which requests collide (two ranks, one bank, on
 
 - A copy write half is ready only together with its buddy, so the copy write always merges and never goes out as a lone BC8 write into an independent column pair.
 - The tag of an outstanding write is unique, because write data is pulled by its tag alone. Read tags may repeat.
-- Copy insertions and sequencer map writes are decided one cycle ahead, ``req_ready`` is low in a cycle in which the skid is full and cannot move, and a map window access holds the skid stage.
+- Copy insertions and sequencer map writes are decided one cycle ahead, and a map window access holds the skid stage. A header takes its queue entry in the skid cycle and waits there while the look-up holds, so the skid always moves on and ``req_ready`` does not fall for a hold (Interface, Pick rules).
 - The mode of a header in a copying bank comes from the live copy position, not from the row pointer of its map word.
 
 The models leave out data values in the pipeline model, cycle timing in the message model, a second rank, the first column pair or row, ``COPY_INTERVAL`` above zero and a core reset in mid-traffic. The testbench runs that cover each counterexample, those of the seeded faults included, are listed below as far as the bench code shows them. Where a case arises only by chance or is left out, it is said.
