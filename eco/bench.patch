@@ -19,7 +19,7 @@ index 78b85cb..d3b3cba 100644
        "+test=random +seed=7"
      ]
 diff --git a/model/lsc_model_pkg.sv b/model/lsc_model_pkg.sv
-index 35d26a3..7706c10 100644
+index a0ec16f..39477b3 100644
 --- a/model/lsc_model_pkg.sv
 +++ b/model/lsc_model_pkg.sv
 @@ -394,6 +394,7 @@ package lsc_model_pkg;
@@ -30,7 +30,7 @@ index 35d26a3..7706c10 100644
    endclass
  
    class lsc_cmd;
-@@ -504,6 +505,12 @@ package lsc_model_pkg;
+@@ -505,6 +506,12 @@ package lsc_model_pkg;
      longint       ready_low_cycle = -1;
      int           latency_samples;
      int           paired_wait_max;
@@ -43,7 +43,7 @@ index 35d26a3..7706c10 100644
  
      function new();
        gf_init();
-@@ -649,6 +656,30 @@ package lsc_model_pkg;
+@@ -651,6 +658,30 @@ package lsc_model_pkg;
        return e.line.half ? 2'b10 : 2'b01;
      endfunction
  
@@ -74,7 +74,7 @@ index 35d26a3..7706c10 100644
      // PICK PREDICTION
  
      function void predict_pick();
-@@ -656,7 +687,7 @@ package lsc_model_pkg;
+@@ -658,7 +689,7 @@ package lsc_model_pkg;
        bit ready [$];
        int oldest;
        int chosen;
@@ -83,7 +83,7 @@ index 35d26a3..7706c10 100644
        bit [1:0] reserved;
        predicted.delete();
        predicted_valid = 0;
-@@ -670,38 +701,56 @@ package lsc_model_pkg;
+@@ -672,38 +703,56 @@ package lsc_model_pkg;
          end
          ready.push_back(r);
        end
@@ -153,7 +153,7 @@ index 35d26a3..7706c10 100644
        end
      endfunction
  
-@@ -796,9 +845,12 @@ package lsc_model_pkg;
+@@ -798,9 +847,12 @@ package lsc_model_pkg;
  
        // credits of the pick cycle
        for (int s = 0; s < 2; s++) begin
@@ -168,7 +168,7 @@ index 35d26a3..7706c10 100644
        picks++;
  
        // copy commands
-@@ -1384,8 +1436,9 @@ package lsc_model_pkg;
+@@ -1404,8 +1456,9 @@ package lsc_model_pkg;
        credits_before[1] = credits[1];
        if (exact) predict_pick();
        if (trace && predicted_valid)
@@ -180,7 +180,7 @@ index 35d26a3..7706c10 100644
  
        // data paths
        observe_read_data(p);
-@@ -1399,6 +1452,7 @@ package lsc_model_pkg;
+@@ -1419,6 +1472,7 @@ package lsc_model_pkg;
          if (p.credit[s]) credits[s]++;
          if (credits[s] > 63) fail($sformatf("credit counter of subchannel %0d beyond 63", s));
        end
@@ -189,7 +189,7 @@ index 35d26a3..7706c10 100644
        if (!p.cpl_ready) ready_low_cycle = cycle;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index ca874fd..2cb8208 100644
+index d7c52d0..56d38a2 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,7 +1,7 @@
@@ -205,8 +205,8 @@ index ca874fd..2cb8208 100644
  - ``tb/lsc_tb_pkg.sv``: the random number generator, the command scheduler and the DRAM model of both subchannels.
  - ``tb/tb_unakite_lsc.sv``: clocks, resets, the home agent, the AXI4-Lite master, the ring driver and checker, and the runs.
  
--Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 5 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
-+Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 8 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
+-Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 9 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
++Sign-off builds it with Verilator (``--binary --timing``) together with the RTL and the macro models in ``tb/models/``, and runs it once for each entry of the run list with ``+period_ns`` added. All twelve runs take about 10 seconds together. The bench may not read or override the block's ``QUEUE_DEPTH``, so its own ``QUEUE_DEPTH`` constant must be kept equal to the top's (24 at present). The simulator of the team runs the same files, as ``tools/`` describes. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its error messages. ``+trace`` prints every accepted request, every command and the model's pick of each cycle, and ``+verbose`` adds the model's notes on the switch and the copy.
  
  Stimulus
  --------
@@ -239,10 +239,10 @@ index ca874fd..2cb8208 100644
 +     - the ring alone at valid rates of 100% and 10%, then a copy of four rows and one column pair a bank on rank 2, with the completion buffer full and ``cpl_ready`` low so that a request is held at the port. The run keeps two credits on each subchannel, and only one after the copy reads of a chosen column pair, so that the pair's copy write waits in the queue for its second credit on each subchannel. It fails if that write waits with other than one credit on each subchannel. A write to b0 row 0 is held across the flips of rows 0 and 1 and must go out paired. A read to b1 row 3 is held across three flips and must go out independent, before the copy reaches it. A read to b2 row 3 is accepted in the cycle before that row, the last of the bank, flips, so that it is in the look-up stage at the map write that sets the bank paired, and must go out paired. Each request must see at least two flips between its first cycle and its earliest insertion. ``COPY_POSITION`` and the map words are read while the copy write waits, and the lines are read back after the copy
       - transaction level
     * - ``+test=resets``
-      - a core reset alone in mid-traffic with an AXI access in progress, accesses during the reset and the RAM clear, a request presented from the first cycle after the reset, and the scheduler released before the block. Then an AXI reset alone in mid-traffic with an access in its first cycle after, and a second core reset with the scheduler released after the block and a register write accepted during it (SLVERR). Last, a rank that had picked commands waiting at the scheduler when the second reset came is switched, and its copy must finish. The ring is checked throughout
+      - first, a write and then a read of a counter-window storage word whose response is held with ``axi_bready`` or ``axi_rready`` low, each ended by an AXI reset asserted right after a rising edge of ``axi_clk`` and released right after the next, and the same again with a reset of three ``axi_clk`` cycles. No response may come in the 40 ``axi_clk`` cycles after the reset with both ready signals high, and the word is then read back. Then a core reset alone in mid-traffic with an AXI access in progress, accesses during the reset and the RAM clear, a request presented from the first cycle after the reset, and the scheduler released before the block. Then an AXI reset alone in mid-traffic with an access in its first cycle after, and a second core reset with the scheduler released after the block and a register write accepted during it (SLVERR). Last, a rank that had picked commands waiting at the scheduler when the second reset came is switched, and its copy must finish. The ring is checked throughout
 @@ -57,8 +54,11 @@ Runs
-      - sustained writes on both subchannels at ``WR_LEAD`` 8 and 15 with ``cpl_ready`` back-pressure, merged and lone paired writes, then reads of the written lines
-      - cycle-exact
+      - sustained writes on both subchannels at ``WR_LEAD`` 8 and 15 with ``cpl_ready`` back-pressure, merged and lone paired writes, then reads of the written lines. Last, writes to both lines of row 0, column 0 of every bank of ranks 3 and 5, then a ``SWITCH`` write for each rank, so that rank 5 is pending while rank 3 is served, with one row and one column pair a bank. The scheduler gives the notice of every copy write 150 cycles after the write arrives, so the last copy write of rank 3 still waits for it when the copy of rank 5 could start. ``STATUS`` is read with rank 5 pending, and the 128 lines are read back after both copies and compared with the data written
+      - cycle-exact up to the two copies at the end
     * - ``+test=credits``
 -     - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds so that one round picks the pair in the cycle right after the buddy entered. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
 +     - credits returned to the two subchannels in alternate cycles with a paired rank and younger independent traffic (the wait of an oldest ready paired entry is bounded at 12 cycles), a held write at the head of the completion order with merged and independent reads behind it, a buddy queued between two requests to one line, a buddy that becomes ready when an older lone write to its line is picked, and random credit returns. Then, with every credit held, a buddy that takes queue entry 16 behind its partner and 15 younger reads, with the credits released after a delay swept over eight rounds. In this revision no round can pick the pair in the cycle right after the buddy entered, because the merge needs a second credit on each subchannel and credits come back one a cycle. So that entry 16 is still checked in its first cycle, a read of each half then takes entry 16 behind 16 reads of the other half that wait for credits, and must be picked at once. Last, two rounds in which buddies in entries 3 and 9 enter behind the first copy reads of a rank and must merge with their partners in entries 0 and 1 when the credits come back
@@ -263,7 +263,7 @@ index ca874fd..2cb8208 100644
  - The read latency bound of 9 cycles for every line that is the oldest outstanding request at its first DFI cycle with ``cpl_ready`` high.
  - The ring in every cycle: ``ring_out_valid`` equal to ``ring_in_valid`` two cycles before, and the data with it.
 diff --git a/tb/lsc_tb_pkg.sv b/tb/lsc_tb_pkg.sv
-index 8ea0d14..432342a 100644
+index b2376c5..87e81ff 100644
 --- a/tb/lsc_tb_pkg.sv
 +++ b/tb/lsc_tb_pkg.sv
 @@ -111,6 +111,8 @@ package lsc_tb_pkg;
@@ -275,7 +275,7 @@ index 8ea0d14..432342a 100644
      int            credit_delay = 16;  // from own reset release to the first credit
      int            stall_percent;
      longint        hold_writes_until = -1;
-@@ -158,6 +160,8 @@ package lsc_tb_pkg;
+@@ -159,6 +161,8 @@ package lsc_tb_pkg;
        for (int s = 0; s < 2; s++) begin
          count[s] = 0;
          owed[s] = 0;
@@ -284,7 +284,7 @@ index 8ea0d14..432342a 100644
          next_free[s] = 0;
        end
        in_reset = 1;
-@@ -266,8 +270,9 @@ package lsc_tb_pkg;
+@@ -267,8 +271,9 @@ package lsc_tb_pkg;
        end
        for (int s = 0; s < 2; s++) begin
          if (c.subs[s]) begin
@@ -296,7 +296,7 @@ index 8ea0d14..432342a 100644
          end
        end
        q.push_back(c);
-@@ -298,6 +303,11 @@ package lsc_tb_pkg;
+@@ -299,6 +304,11 @@ package lsc_tb_pkg;
        end
      endfunction
  
@@ -308,7 +308,7 @@ index 8ea0d14..432342a 100644
      function bit blocked_by_older(int index);
        for (int i = 0; i < index; i++) begin
          if ((q[i].subs & q[index].subs) != 0 && q[i].rank == q[index].rank && q[i].bank == q[index].bank &&
-@@ -329,8 +339,8 @@ package lsc_tb_pkg;
+@@ -332,8 +342,8 @@ package lsc_tb_pkg;
              p.rd_id[s] = 6'(c.id);
            end
            next_free[s] = start + 2;
@@ -319,7 +319,7 @@ index 8ea0d14..432342a 100644
            for (int k = 0; k < cycles; k++) begin
              lsc_beat_ref b;
              b = new();
-@@ -383,13 +393,15 @@ package lsc_tb_pkg;
+@@ -386,13 +396,15 @@ package lsc_tb_pkg;
          case (credit_policy)
            1: allowed = (cycle % 2) == s;
            2: allowed = drawn;
@@ -337,7 +337,7 @@ index 8ea0d14..432342a 100644
        end
  
 diff --git a/tb/tb_unakite_lsc.sv b/tb/tb_unakite_lsc.sv
-index 8aa857e..55fc8d2 100644
+index 3c09121..538e299 100644
 --- a/tb/tb_unakite_lsc.sv
 +++ b/tb/tb_unakite_lsc.sv
 @@ -182,7 +182,7 @@ module tb_unakite_lsc;
@@ -349,7 +349,7 @@ index 8aa857e..55fc8d2 100644
    bit           release_at_accept;
    longint       release_cycle = -1;
  
-@@ -622,15 +622,16 @@ module tb_unakite_lsc;
+@@ -626,15 +626,16 @@ module tb_unakite_lsc;
      foreach (ha_q[i]) if (ha_q[i].write) golden_bad[ha_q[i].key] = 1;
    endfunction
  
@@ -371,7 +371,7 @@ index 8aa857e..55fc8d2 100644
      end
      if (release_at_accept && pend_valid && p.req_ready === 1'b1) begin
        sched.give[0] = 1;
-@@ -1101,8 +1102,11 @@ module tb_unakite_lsc;
+@@ -1108,8 +1109,11 @@ module tb_unakite_lsc;
      gen_ranks = 8'h03;
    endtask
  
@@ -384,7 +384,7 @@ index 8aa857e..55fc8d2 100644
      sched.depth[0] = 8;
      sched.depth[1] = 8;
      paired_setup();
-@@ -1113,18 +1117,15 @@ module tb_unakite_lsc;
+@@ -1120,18 +1124,15 @@ module tb_unakite_lsc;
      measure("merged_lines_per_kcycle", 3000);
      drain();
      if (model.lone_picks * 20 > model.merges) fail($sformatf("%0d lone picks against %0d merges with buddies back to back", model.lone_picks, model.merges));
@@ -406,7 +406,7 @@ index 8aa857e..55fc8d2 100644
    endtask
  
    task automatic run_latency();
-@@ -1357,6 +1358,9 @@ module tb_unakite_lsc;
+@@ -1364,6 +1365,9 @@ module tb_unakite_lsc;
      while (!(model.copy_index == pair && model.copy_read_seen[0] && model.copy_read_seen[1]) && cyc < deadline) @(posedge clk);
      if (cyc >= deadline) fail($sformatf("copy reads of column pair %0d not seen", pair));
      wait_cycles(40);
@@ -416,7 +416,7 @@ index 8aa857e..55fc8d2 100644
      model.walk_address(pair, pair_bank, pair_row, pair_col);
      read_expect(REG_COPY_POSITION, {pair_col, pair_row, pair_bank, 3'(flips_rank)}, 32'hFFFF_FFFF, "with the copy write held");
      read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + pair_bank)), {7'd0, 18'(pair_row), 5'(flips_device), 2'd1},
-@@ -1665,9 +1669,11 @@ module tb_unakite_lsc;
+@@ -1784,9 +1788,11 @@ module tb_unakite_lsc;
      wait_cycles(1200);
      drain();
  
@@ -431,7 +431,7 @@ index 8aa857e..55fc8d2 100644
      for (int delay = 0; delay < 8; delay++) begin
        use_up_credits(4, 30);
        send_request(0, 0, 7, 3, 40 + delay, 0);
-@@ -1678,6 +1684,23 @@ module tb_unakite_lsc;
+@@ -1797,6 +1803,23 @@ module tb_unakite_lsc;
        wait_idle();
      end
  
@@ -455,7 +455,7 @@ index 8aa857e..55fc8d2 100644
      // Buddies in entries 3 and 9 enter behind the first copy reads of a
      // rank, which wait for credits as well, and must still merge with their
      // partners in entries 0 and 1. The second round picks one cycle later.
-@@ -1704,6 +1727,257 @@ module tb_unakite_lsc;
+@@ -1823,6 +1846,257 @@ module tb_unakite_lsc;
      end
    endtask
  
@@ -713,7 +713,7 @@ index 8aa857e..55fc8d2 100644
    task automatic run_regs();
      bit [31:0] data;
      bit [1:0] resp;
-@@ -1949,7 +2223,6 @@ module tb_unakite_lsc;
+@@ -2068,7 +2342,6 @@ module tb_unakite_lsc;
      case (test_name)
        "workload":    run_workload();
        "merged":      run_merged();
@@ -721,7 +721,7 @@ index 8aa857e..55fc8d2 100644
        "latency":     run_latency();
        "switch":      run_switch();
        "copy_stress": run_copy_stress();
-@@ -1957,6 +2230,7 @@ module tb_unakite_lsc;
+@@ -2076,6 +2349,7 @@ module tb_unakite_lsc;
        "resets":      run_resets();
        "writes":      run_writes();
        "credits":     run_credits();

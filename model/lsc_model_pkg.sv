@@ -485,6 +485,7 @@ package lsc_model_pkg;
     lsc_line      copy_line [0:1];
     bit           copy_read_seen [0:1];
     longint       copy_write_notice = -1;
+    lsc_cmd       copy_write_last;    // holds slots 62 and 63 until its lines are taken
     longint       copy_write_dfi [$];
     logic [31:0]  irq_expected;
     logic [31:0]  poison_address;
@@ -562,6 +563,7 @@ package lsc_model_pkg;
       copy_last_cycle = -1000;
       copy_read_seen[0] = 0;
       copy_read_seen[1] = 0;
+      copy_write_last = null;
       copy_write_dfi.delete();
       irq_expected = '0;
       poison_address = '0;
@@ -949,6 +951,23 @@ package lsc_model_pkg;
         fail($sformatf("copy command to b%0d row %0d col %0d, copy position is b%0d row %0d col %0d",
                        bank, row, col, want_bank, want_row, want_col));
       copy_last_cycle = cycle;
+
+      // Slots 62 and 63 are taken again only after the last copy write has
+      // read its lines from them, in its pull cycles D - 5 and D - 4. This
+      // holds across ranks, when the write was the last of the previous copy.
+      if (copy_write_last != null) begin
+        lsc_line last;
+        string kind;
+        last = copy_write_last.first;
+        kind = write ? "write" : "read";
+        if (id == 62 && copy_write_last.notice_cycle < 0)
+          fail($sformatf("copy %s with id 62 while the copy write of r%0d b%0d row %0d col %0d with that id waits for its notice",
+                         kind, last.rank, last.bank, last.row, last.col));
+        if (!write && (copy_write_last.notice_cycle < 0 || cycle <= copy_write_last.notice_cycle + wr_lead - 4))
+          fail($sformatf("copy read with id %0d before the copy write of r%0d b%0d row %0d col %0d took its lines from slots 62 and 63",
+                         id, last.rank, last.bank, last.row, last.col));
+      end
+
       cmd = new();
       cmd.id = id;
       cmd.form = form;
@@ -990,6 +1009,7 @@ package lsc_model_pkg;
           cmd.first = copy_line[0];
           cmd.second = copy_line[1];
           cmd_by_id[62] = cmd;
+          copy_write_last = cmd;
           if (copy_line[0].error || copy_line[1].error) begin
             poison_address = {col, row, bank, rank};
             irq_expected[3] = 1;

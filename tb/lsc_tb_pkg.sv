@@ -114,6 +114,7 @@ package lsc_tb_pkg;
     int            credit_delay = 16;  // from own reset release to the first credit
     int            stall_percent;
     longint        hold_writes_until = -1;
+    int            copy_write_hold;    // cycles from a copy write's arrival to its notice
     int            transient_percent;
     int            transient_sub = -1;
     int            errors;
@@ -306,7 +307,9 @@ package lsc_tb_pkg;
       return 0;
     endfunction
 
+    // Id 62 on a merged write is the copy's, since requests never use it.
     function bit held(lsc_sched_cmd c);
+      if (c.write && c.form == FORM_MERGED && c.id == 62 && cycle < c.arrive + copy_write_hold) return 1;
       return c.write && cycle < hold_writes_until;
     endfunction
 

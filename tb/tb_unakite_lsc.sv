@@ -268,6 +268,8 @@ module tb_unakite_lsc;
   bit           r_wait;
   bit           axi_r_hold;
   bit           axi_b_hold;
+  bit           bready_low;
+  bit [1:0]     valid_at_axi_reset;   // {RVALID, BVALID} as axi_rst_n fell
   logic [31:0]  axi_rdata_last;
   logic [1:0]   axi_rresp_last;
   logic [1:0]   axi_bresp_last;
@@ -312,6 +314,8 @@ module tb_unakite_lsc;
     if (cyc >= 8 && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid})) fail("AXI handshake output unknown");
 
     if (!axi_rst_n) begin
+      if (cyc >= 8 && axi_bvalid !== 1'b0) fail("BVALID not low while axi_rst_n is low");
+      if (cyc >= 8 && axi_rvalid !== 1'b0) fail("RVALID not low while axi_rst_n is low");
       axi_drive_idle();
       axi_rready = 0;
       axi_bready = 0;
@@ -321,19 +325,19 @@ module tb_unakite_lsc;
     end
 
     // responses
-    axi_bready = 1;
+    axi_bready = !bready_low;
     drawn = rng.chance(rresp_ready_percent);
     axi_rready = (rresp_ready_percent >= 100) ? 1'b1 : drawn;
     if (axi_bvalid) begin
       if (!b_wait) fail("AXI write response with no write outstanding");
-      else begin
+      else if (axi_bready) begin
         axi_cur.bresp = axi_bresp;
         b_wait = 0;
         if (model.trace) $display("trace: cycle %0d register write %03x %08x response %0d", cyc, axi_cur.addr, axi_cur.data, axi_bresp);
         if (axi_bresp == OKAY && axi_cur.strb == 4'hF) register_written(axi_cur.addr, axi_cur.data);
       end
     end
-    axi_b_hold = 0;
+    axi_b_hold = axi_bvalid && !axi_bready;
     if (axi_rvalid) begin
       if (!r_wait) fail("AXI read response with no read outstanding");
       else if (axi_rready) begin
@@ -752,8 +756,11 @@ module tb_unakite_lsc;
     end
     if (cyc == sched_release_at) sched.reset_release(cyc);
     if (cyc == axi_reset_at) begin
+      valid_at_axi_reset = {axi_rvalid === 1'b1, axi_bvalid === 1'b1};
       axi_rst_n = 0;
       axi_in_reset = 1;
+      axi_r_hold = 0;
+      axi_b_hold = 0;
       if (axi_cur != null) begin
         axi_cur.done = 1;
         axi_cur = null;
@@ -1470,6 +1477,108 @@ module tb_unakite_lsc;
       read_expect(MAP_BASE + 12'(4 * (flips_rank * 32 + b)), {7'd0, 18'd4, 5'(flips_device), 2'd2}, 32'hFFFF_FFFF, "after the copy");
   endtask
 
+  // Ends an access to a counter-window storage word (device 20 of rank 0),
+  // whose response is held, with an AXI reset of `length` axi_clk cycles. A
+  // write stores `word`, and a read expects it.
+  task automatic axi_reset_response(bit read, int length, bit [31:0] word);
+    lsc_axi_op op;
+    longint deadline;
+    string kind;
+    kind = read ? "read" : "write";
+
+    // response waiting, after the previous access has ended
+    wait_cycles(4);
+    bready_low = 1;
+    rresp_ready_percent = 0;
+    op = new();
+    op.kind = read ? 0 : 1;
+    op.addr = COUNTER_BASE + 12'h050;
+    op.data = word;
+    op.start_cycle = -1;
+    axi_q.push_back(op);
+    deadline = cyc + 200;
+    while ((read ? axi_rvalid : axi_bvalid) !== 1'b1 && cyc < deadline) @(posedge clk);
+    if (cyc >= deadline) begin
+      fail($sformatf("no %s response to hold before the AXI reset", kind));
+      return;
+    end
+    wait_cycles(4);
+
+    // The falling edge of clk that follows is right after this rising edge of
+    // axi_clk, so the reset is asserted early in an axi_clk cycle.
+    @(posedge axi_clk);
+    axi_reset_at = cyc + 1;
+    axi_release_at = axi_reset_at + 2 * length;
+    while (!axi_in_reset) @(posedge clk);
+    if (valid_at_axi_reset != (read ? 2'b10 : 2'b01))
+      fail($sformatf("%s response not waiting as axi_rst_n fell ({RVALID, BVALID} %b)", kind, valid_at_axi_reset));
+    bready_low = 0;
+    rresp_ready_percent = 100;
+    while (axi_in_reset) @(posedge clk);
+
+    // no response for the ended access
+    wait_cycles(80);
+    if (!op.done) fail($sformatf("%s in progress at the AXI reset not ended", kind));
+
+    // ordinary accesses
+    read_expect(COUNTER_BASE + 12'h050, word, 32'hFFFF_FFFF,
+                $sformatf("after a %0d-cycle AXI reset with a %s response waiting", length, kind));
+    write_ok(COUNTER_BASE + 12'h054, word ^ 32'hFFFF_FFFF);
+    read_expect(COUNTER_BASE + 12'h054, word ^ 32'hFFFF_FFFF, 32'hFFFF_FFFF, "after the AXI reset");
+  endtask
+
+  // Every copy write is noticed 150 cycles after it reaches the scheduler, so
+  // that the last copy write of rank 3 still waits for its notice when rank 5
+  // is served. Ranks 3 and 5 must be independent and the threshold out of
+  // reach.
+  task automatic copy_hold();
+    int checked;
+    int switches;
+    longint last_write;
+    longint deadline;
+    model.exact = 0;
+    write_ok(REG_COPY_ROWS, 1);
+    write_ok(REG_COPY_COLUMNS, 1);
+    write_ok(REG_COPY_INTERVAL, 0);
+
+    // known data in the column pair of every bank
+    for (int rank = 3; rank <= 5; rank += 2)
+      for (int bank = 0; bank < 32; bank++)
+        for (int half = 0; half < 2; half++) send_request(1, rank, bank, 0, 0, half);
+    drain();
+
+    // both switches requested, rank 5 pending behind rank 3
+    sched.copy_write_hold = 150;
+    switches = model.switches_done;
+    write_ok(REG_SWITCH, {1'b1, 20'd0, 3'd3, 3'd0, 5'd6});
+    write_ok(REG_SWITCH, {1'b1, 20'd0, 3'd5, 3'd0, 5'd15});
+    read_expect(REG_STATUS, {16'd0, 8'h20, 2'd0, 3'd3, 3'd0}, 32'h0000_FF38, "with rank 3 served and rank 5 pending");
+
+    // last copy write of rank 3, then the first copy read of rank 5
+    deadline = cyc + 8000;
+    while (model.switches_done == switches && cyc < deadline) @(posedge clk);
+    last_write = cyc;
+    while (model.copy_rank != 5 && cyc < deadline) @(posedge clk);
+    if (model.copy_rank != 5) fail("no copy read of rank 5 after the copy of rank 3");
+    else $display("note: first copy read of rank 5 %0d cycles after the last copy write of rank 3", cyc - last_write);
+    deadline = cyc + 8000;
+    while (model.switches_done < switches + 2 && cyc < deadline) @(posedge clk);
+    if (model.switches_done < switches + 2) fail("copies of ranks 3 and 5 did not finish");
+    drain();
+    sched.copy_write_hold = 0;
+
+    // copied lines read back
+    checked = golden_checked;
+    for (int rank = 3; rank <= 5; rank += 2)
+      for (int bank = 0; bank < 32; bank++)
+        for (int half = 0; half < 2; half++) send_request(0, rank, bank, 0, 0, half);
+    drain();
+    if (golden_checked != checked + 128)
+      fail($sformatf("%0d of the 128 copied lines compared with the data written", golden_checked - checked));
+    read_expect(MAP_BASE + 12'(4 * (96 + 31)), {7'd0, 18'd1, 5'd6, 2'd2}, 32'hFFFF_FFFF, "of rank 3");
+    read_expect(MAP_BASE + 12'(4 * (160 + 31)), {7'd0, 18'd1, 5'd15, 2'd2}, 32'hFFFF_FFFF, "of rank 5");
+  endtask
+
   task automatic run_resets();
     lsc_axi_op op;
     bit [31:0] data;
@@ -1478,8 +1587,15 @@ module tb_unakite_lsc;
     longint deadline;
     int cut_rank;
     int switches;
-    max_cycles = 16000;
+    max_cycles = 18000;
     power_up();
+
+    // AXI resets of one and three cycles with a response waiting
+    axi_reset_response(0, 1, 32'h0000_1234);
+    axi_reset_response(1, 1, 32'h0000_1234);
+    axi_reset_response(0, 3, 32'h0000_5678);
+    axi_reset_response(1, 3, 32'h0000_5678);
+
     gen_style = 0;
     gen_write_percent = 30;
     cpl_ready_percent = 90;
@@ -1580,7 +1696,7 @@ module tb_unakite_lsc;
   endtask
 
   task automatic run_writes();
-    max_cycles = 16000;
+    max_cycles = 32000;
     sched.rd_lat = 9;
     power_up();
     set_threshold(32'hFFFF_FFFF);
@@ -1615,6 +1731,9 @@ module tb_unakite_lsc;
     wait_cycles(600);
     drain();
     read_expect(REG_WR_LEAD, 32'd15, 32'h0000_000F, "");
+
+    // two pending ranks with copy writes held at the scheduler
+    copy_hold();
   endtask
 
   task automatic run_credits();
