@@ -29,7 +29,7 @@ gds = "build/eco/pnr/eco_3_final.gds"
 [frozen]
 start = "build/pnr/9_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_17778_", "_17813_", "spare_flop_0_14918", "spare_flop_1_14917", "spare_flop_0", "spare_flop_1",
+except = ["_16929_", "_16930_", "spare_flop_0_14342", "spare_flop_1_14341", "spare_flop_0", "spare_flop_1",
           "u_queue.credit_two[0]$_SDFF_PP0_", "u_queue.credit_two[1]$_SDFF_PP0_"]
 reason = "the change removes the two gates that gave the pick the credit availability, whose loads take the new availability, and the tie cells of the two spare flops that become the credit_two registers; those two spare flops stay in their places on their clock-tree leaf and take the names of the synthesised credit_two registers, so they count as removed and added"
 
