@@ -35,7 +35,7 @@ ECO_CI_GROUPS ?= design,bench
         eco-own-checks eco-signoff trace-compare eco-trace-compare trace-compare-fault \
         eco-trace-compare-fault trace-compare-verilator eco-trace-compare-verilator trace-compare-before \
         views-readback eco-views-readback views-readback-selftest \
-        pick-loop-path eco-pick-loop-path corner-scale macro-paths eco-macro-paths \
+        pick-loop-path eco-pick-loop-path corner-scale macro-paths eco-macro-paths clock-pairs eco-clock-pairs \
         eco-equivalence-selftest eco-check-selftest eco-equivalence-synthesis eco-equivalence-layout \
         eco-equivalence-rtl eco-equivalence-layout-case eco-equivalence-chain-selftest
 
@@ -357,6 +357,21 @@ endef
 macro-paths: $(PNR)/9_final.odb
 	$(call macro_paths,$<,$(PNR)/9_final.spef,$(CHECKS))
 
+# The worst path of each crossing between clk and axi_clk, and the skew
+# between the two clock pins that they leave room for. It reads the
+# sign-off's extraction of the same layout, so a sign-off must have run.
+# $(call clock_pairs,DATABASE,SPEF,REPORT_DIR)
+define clock_pairs
+	@mkdir -p $(3)
+	IN_DB=$(1) SPEF=$(2) REPORT=$(3)/clock_pairs.rpt \
+	  $(call place_and_route,scripts/clock_pairs.tcl,$(3)/clock_pairs.log) \
+	  || { tail -20 $(3)/clock_pairs.log; exit 1; }
+	@cat $(3)/clock_pairs.rpt
+endef
+
+clock-pairs: $(PNR)/9_final.odb
+	$(call clock_pairs,$<,$(BUILD_DIR)/signoff/unakite_lsc/parasitics/SS.spef,$(CHECKS))
+
 # MURPHI MODELS, outside CI
 MODELS = $(wildcard model/murphi/*.m)
 
@@ -505,6 +520,9 @@ eco-pick-loop-path: $(ECO_PNR)/eco_3_final.odb
 
 eco-macro-paths: $(ECO_PNR)/eco_3_final.odb
 	$(call macro_paths,$<,$(ECO_PNR)/eco_3_final.spef,$(ECO)/checks)
+
+eco-clock-pairs: $(ECO_PNR)/eco_3_final.odb
+	$(call clock_pairs,$<,$(BUILD_DIR)/signoff/unakite_lsc-eco/parasitics/SS.spef,$(ECO)/checks)
 
 # ECO SIGN-OFF
 # The revision's own sign-off configuration, with the locked limits and the
