@@ -325,3 +325,39 @@ The verdict is ``SIGNOFF FAIL``: 27 checks pass, the frozen check failed and the
 Setup at SS is +38.9 ps and hold at FF +11.1 ps, the static drop 2.37% on VDD and 2.86% on VSS, 29 of 30 mutants (survivor 28) and 20 of 20 control mutants are caught, and 99.5% of lines and 98.7% of branches are covered. The pick loop has +15.1 ps at SS on the flow's extraction (``make eco-pick-loop-path``). ``--record`` wrote the revision's figures to runs/signoff.csv. The own clock tree check failed at 32.7 ps, as on the base.
 
 Two more DRC draws (``--seed 2`` and ``--seed 3``) passed on the identical ECO layout in the working checkout, with 0 violations (98,652 and 101,295 markers of rules that stock blocks break too), so the three draws cover the same 175 of the 384 windows as on the base.
+
+ECO sign-off run 7
+------------------
+
+The ECO revision of release 1.3, on the new routed base of Sign-off run 12: ``make eco-signoff ECO_SIGNOFF_FLAGS="--record -j 10"`` in a clean clone of commit 70be0b9, started at 04:18 UTC on 2026-12-22 with signoff 1.6d installed. The ECO layout had been built by ``make eco`` from the same base, scripts and sources in the working checkout (152 cells added and 4 removed by the script), and was copied into the clone with the base, where make found its inputs unchanged. The command wrote the views, the synthesis of the patched RTL built like the base's, and ran the revision's bench (12 of 12 runs pass), the read-back of the views, ``signoff run --record`` and the own checks, in 117 minutes, with a partial base run (Sign-off run 13) and a second DRC draw beside it.
+
+The ECO layout: routed DEF SHA-256 d2cd965da6025fc3c621aeb8975af721bff11d56fa279d4be790cbce75e34109, GDS 385e0fac6279008faea0869519ab894bdde9ffb3dff662460afe8d75f425bd56, synthesis of the patched RTL 78445b86ffc4edb35da7b25ee9acfd811bcd6d2160307583be547f9899bfaa65 (84,326 cells by the size check).
+
+The verdict is ``SIGNOFF OPEN``: 28 checks pass, and the equivalence check is open under its ``tool:`` row with 11 of 18,613 registers undecided (bits of ``u_decp.syndrome_values`` and ``u_write.dfi0_wrdata``), none different. ``make eco-equivalence`` stands in for it. The frozen check passes with the list of removed base cells that the ECO layout's report names for this base (commit d1a350b), 154 cells added or moved (at most 300).
+
+::
+
+    signoff 1.6d: unakite_lsc-eco (block, asap7)
+    PASS  bench        16 of 16 items passed, 345 s
+    PASS  frozen       7 of 7 items passed, 1133 s
+    PASS  slack        45 of 45 items passed, 2306 s
+    OPEN  equiv        5 of 6 items passed, 2634 s
+            error registers: 11 of 18613 registers' next states are undecided: u_decp.syndrome_values[86], ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2732 s
+            note: survivor 28 (all): .../eco/src/rtl/lsc_switch_seq.sv:433: u_switch.g_outstanding[7].decrement[3] stuck at 0 ...
+    PASS  sdc          21 of 21 items passed, 6162 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN unakite_lsc-eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+    READBACK PASS
+    VT MIX PASS SLVT 3.9% of 109114 cells, limit 28%
+    UTILIZATION PASS 51.2% within 45 to 55%
+    CLOCK GATING PASS 15358 of 18613 flops gated (82.5%), 194 ungated groups explained
+    CLOCK TREE FAIL (clk skew 30.4 ps is over 30 ps)
+    SCAN PASS 8 chains, 2325 to 2326 flops
+    RING PASS 398 cycles, 118 of them in core reset, each output equal to the input 2 cycles before
+    XCHECK PASS 612 cycles with every control output known
+
+Setup at SS is +51.1 ps (``u_queue.entry_paired[8]`` to ``u_queue.oldest_half0[22]``, a pick-loop path) and hold at FF +12.2 ps, the static drop 2.37% on VDD and 2.86% on VSS, 29 of 30 mutants (survivor 28) and 20 of 20 control mutants are caught, and 99.5% of lines and 98.9% of branches are covered. ``--record`` wrote the revision's figures to runs/signoff.csv. The own clock tree check failed at 30.4 ps, as on the base, whose clock tree the ECO keeps. The pick loop has +27.6 ps at SS on the flow's extraction (``make eco-pick-loop-path``). ``make eco-clock-pairs`` on this run's extraction gives the same crossing slacks as on the base: +30.2 ps in hold at FF into ``axi_clk`` and +35.1 ps into ``clk``, +438.0 ps and +240.5 ps in setup at SS.
+
+The default DRC draw covers 77 of the 384 windows. A second draw (``--seed 2``) was started on the identical ECO layout in the working checkout and stopped before it finished, to free the machine for the base, so the ECO layout's DRC covers 77 windows in this release.

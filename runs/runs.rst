@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures of the last whole sign-off run of each revision, written by the sign-off command with ``--record`` (Sign-off run 10, whose figures the release run Sign-off run 11 matched within the record check's bounds, and ECO sign-off run 6). Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures that the sign-off command wrote with ``--record``: the base's from Sign-off run 10, renewed for the timing and constraint checks by Sign-off run 13, and the ECO revision's from ECO sign-off run 7. Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,43 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures of 
      - 0
      -
      - ECO sign-off runs, ECO sign-off run 6
+   * - Sign-off run 12, the base of release 1.3 (new RTL, new layout), ``make signoff`` with ``--release`` from a clean clone
+     - d1a350b
+     - GDS, whole sign-off, ``SIGNOFF FAIL`` on the record check alone (figures of release 1.2); own clock gating (names) and clock tree (30.4 ps over 30) checks failed
+     - +121.6 pick loop routed; sign-off +123.5
+     - 0
+     - +12.9 at FF; sign-off +12.2
+     -
+     - 0
+     - 18,773 routed
+     - Sign-off run 12, the base of release 1.3
+   * - Sign-off run 13, ``--only slack,sdc --record`` on the same layout
+     - 70be0b9
+     - partial sign-off, record renewed
+     - sign-off +123.5
+     -
+     - sign-off +12.2 at FF
+     -
+     -
+     -
+     - Sign-off run 12, Sign-off runs 13 and 14
+   * - Sign-off run 14, the base with ``--release`` on the renewed record
+     - 70be0b9
+     - whole sign-off with ``--record``, started, not ended when recorded
+     - sign-off not reached
+     - 0
+     - sign-off not reached
+     -
+     - 
+     -
+     - Sign-off run 12, Sign-off runs 13 and 14
+   * - ECO sign-off run 7, the ECO revision of release 1.3, ``make eco-signoff`` with ``--record``
+     - 70be0b9
+     - ECO whole sign-off, ``SIGNOFF OPEN`` (equivalence, ``tool:``, 11 registers); frozen passes, 154 added or moved; own clock tree check failed (30.4 ps over 30)
+     - +27.6 pick loop routed; sign-off +51.1
+     - 0
+     - sign-off +12.2
+     -
+     - 0
+     -
+     - ECO sign-off runs, ECO sign-off run 7

@@ -8,11 +8,11 @@ unakite_lsc,core_area_um2,36717.3
 unakite_lsc,die_area_um2,37567.4
 unakite_lsc,excepted_endpoints,8
 unakite_lsc,exceptions,7
-unakite_lsc,hold_slack_ns,0.013063
+unakite_lsc,hold_slack_ns,0.012154
 unakite_lsc,max_delays_ns,3.75
 unakite_lsc,period_ns,1.25
 unakite_lsc,power_mw,83.7992
-unakite_lsc,setup_slack_ns,0.039459
+unakite_lsc,setup_slack_ns,0.123533
 unakite_lsc,synth_cells,84438
 unakite_lsc,timed_endpoints,80092
 unakite_lsc,wire_length_um,1.15447e+06
@@ -20,17 +20,17 @@ unakite_lsc-eco,bench_independent_lines_per_kcycle,998
 unakite_lsc-eco,bench_lone_paired_lines_per_kcycle,500
 unakite_lsc-eco,bench_merged_lines_per_kcycle,1000
 unakite_lsc-eco,bench_uncontended_read_latency_cycles,7
-unakite_lsc-eco,cell_area_um2,16093.6
+unakite_lsc-eco,cell_area_um2,16026.9
 unakite_lsc-eco,core_area_um2,36717.3
 unakite_lsc-eco,die_area_um2,37567.4
 unakite_lsc-eco,eco_cells_added_or_moved,154
-unakite_lsc-eco,excepted_endpoints,8
+unakite_lsc-eco,excepted_endpoints,10
 unakite_lsc-eco,exceptions,7
-unakite_lsc-eco,hold_slack_ns,0.011101
+unakite_lsc-eco,hold_slack_ns,0.012154
 unakite_lsc-eco,max_delays_ns,3.75
 unakite_lsc-eco,period_ns,1.25
-unakite_lsc-eco,power_mw,83.89
-unakite_lsc-eco,setup_slack_ns,0.038923
-unakite_lsc-eco,synth_cells,84298
-unakite_lsc-eco,timed_endpoints,80096
-unakite_lsc-eco,wire_length_um,1.15678e+06
+unakite_lsc-eco,power_mw,83.6183
+unakite_lsc-eco,setup_slack_ns,0.051063
+unakite_lsc-eco,synth_cells,84326
+unakite_lsc-eco,timed_endpoints,80098
+unakite_lsc-eco,wire_length_um,1.1373e+06
