@@ -14,14 +14,14 @@ The block is delivered in two revisions, one for each revision of the scheduler.
      - sign-off
    * - base
      - holds a merged BL16 pair in one queue slot a subchannel
-     - routed layout of a clean checkout of ea3d6a1 (release 1.2), with the macros scaled by corner
-     - Sign-off run 11, ``SIGNOFF PASS`` with the release bars
+     - routed layout of release 1.3, built from d1a350b, with the macros scaled by corner
+     - Sign-off run 12, ``SIGNOFF FAIL`` with the release bars on the record check alone; not signed off
    * - ECO
      - holds a merged pair in two queue slots a subchannel
-     - the routed base above changed by the ECO (152 cells added and 4 removed by the script, 154 added or moved by the frozen check), built and judged at ea3d6a1 (release 1.2)
-     - ECO sign-off run 6, ``SIGNOFF OPEN`` (equivalence under a ``tool:`` row)
+     - the routed base above changed by the ECO (152 cells added and 4 removed by the script, 154 added or moved by the frozen check), built from d1a350b and judged at 70be0b9 (release 1.3)
+     - ECO sign-off run 7, ``SIGNOFF OPEN`` (equivalence under a ``tool:`` row)
 
-The base is signed off and released. The ECO revision is not signed off, and what stays open is listed under What is not signed off.
+Neither revision is signed off for release 1.3, and what stays open is listed under What is not signed off.
 
 Clocks
 ------
@@ -39,7 +39,22 @@ Clocks
      - 400 MHz (2.5 ns)
      - divided from ``clk`` outside the block, rising edges aligned with ``clk``
 
-The two clocks are related, and the block times the paths between them as ordinary paths. They must therefore reach the block as one skew group. The AXI4-Lite port is timed on ``axi_clk`` at the boundary, so the chip drives it from logic on the same divided clock. In scan shift both clocks run at 100 MHz.
+The two clocks are related, and the block times the paths between them as ordinary paths. They must therefore reach the block as one skew group, with the rising edges at the two pins no further apart than the paths between the clocks allow beyond the block's own uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``axi_clk`` later than ``clk`` by at most
+     - ``axi_clk`` earlier than ``clk`` by at most
+   * - base
+     - 30 ps (hold at FF into ``axi_clk``)
+     - 35 ps (hold at FF into ``clk``)
+   * - ECO
+     - 30 ps (hold at FF into ``axi_clk``)
+     - 35 ps (hold at FF into ``clk``)
+
+A later ``axi_clk`` takes from the setup slack at SS into ``clk`` and from the hold slack at FF into ``axi_clk``, and an earlier one from the other two. The figures are the smaller slack of each pair, from ``make clock-pairs`` and ``make eco-clock-pairs`` on the layouts of release 1.3 with the extraction of Sign-off run 12 and ECO sign-off run 7. The AXI4-Lite port is timed on ``axi_clk`` at the boundary, so the chip drives it from logic on the same divided clock. In scan shift both clocks run at 100 MHz.
 
 Resets
 ------
@@ -171,30 +186,30 @@ Hand-off views
      - ECO
    * - ``unakite_lsc.gds``
      - the routed block with the cells merged in; the macros are empty cells named after their LEF
-     - ea3d6a1, final layout, Sign-off run 11
-     - ea3d6a1, ECO layout, ECO sign-off run 6
+     - d1a350b, final layout, Sign-off run 12
+     - 70be0b9, ECO layout, ECO sign-off run 7
    * - ``unakite_lsc.lef``
      - abstract with signal pins, supply straps and obstructions
-     - ea3d6a1, final layout, Sign-off run 11
-     - ea3d6a1, ECO layout, ECO sign-off run 6
+     - d1a350b, final layout, Sign-off run 12
+     - 70be0b9, ECO layout, ECO sign-off run 7
    * - ``unakite_lsc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of the block in ``func`` mode, one corner a file
-     - ea3d6a1, final layout, Sign-off run 11
-     - ea3d6a1, ECO layout, ECO sign-off run 6
+     - d1a350b, final layout, Sign-off run 12
+     - 70be0b9, ECO layout, ECO sign-off run 7
    * - ``unakite_lsc.v``
      - the routed gate-level netlist without fill and tap cells
-     - ea3d6a1, final layout, Sign-off run 11
-     - ea3d6a1, ECO layout, ECO sign-off run 6
+     - d1a350b, final layout, Sign-off run 12
+     - 70be0b9, ECO layout, ECO sign-off run 7
    * - ``unakite_lsc_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics extracted from the routed block
-     - ea3d6a1, final layout, Sign-off run 11
-     - ea3d6a1, ECO layout, ECO sign-off run 6
+     - d1a350b, final layout, Sign-off run 12
+     - 70be0b9, ECO layout, ECO sign-off run 7
    * - ``unakite_lsc_func.sdc``, ``unakite_lsc_shift.sdc``
      - constraints of the block by mode, with the port budgets resolved against its registers
-     - ea3d6a1, final layout, Sign-off run 11
-     - ea3d6a1, ECO layout, ECO sign-off run 6
+     - d1a350b, final layout, Sign-off run 12
+     - 70be0b9, ECO layout, ECO sign-off run 7
 
-To tell which layout a view came from, the GDS and the routed DEF of each released layout have these SHA-256 (the release note, Release 1.2, Released files):
+To tell which layout a view came from, the GDS and the routed DEF of each released layout have these SHA-256 (the release note, Release 1.3, Released files):
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +267,7 @@ The Liberty views model ``func`` mode only. Scan shift at the chip level is time
 Clock latency and port timing
 -----------------------------
 
-The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 11 (ea3d6a1, release 1.2), with a 20 ps transition at every input and 5 fF on every output. The ECO views of ECO sign-off run 6 give the same clock insertion within 0.1 ps and each port's setup, hold and clock-to-output times within 0.1 ps of the base views' in the same run.
+The Liberty views carry the clock insertion of the block from its clock pins to its registers. The chip's tree should clock the neighbours' registers at about the block's mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The figures below are from ``make views-readback`` on the base views of Sign-off run 12 (release 1.3), with a 20 ps transition at every input and 5 fF on every output. The ECO views of ECO sign-off run 7 give the same clock insertion within 0.1 ps and each port's setup, hold and clock-to-output times within 0.1 ps of the base views' in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +277,13 @@ The Liberty views carry the clock insertion of the block from its clock pins to 
      - insertion at TT
      - insertion at FF
    * - ``clk``
-     - 251.2 to 320.9 ps
-     - 190.8 to 246.4 ps
-     - 156.0 to 204.0 ps
+     - 238.4 to 318.6 ps
+     - 185.5 to 245.7 ps
+     - 155.2 to 203.9 ps
    * - ``axi_clk``
-     - 288.7 to 304.9 ps
-     - 213.0 to 224.8 ps
-     - 168.1 to 177.7 ps
+     - 291.3 to 310.7 ps
+     - 214.6 to 227.2 ps
+     - 168.6 to 177.4 ps
 
 The lower figure is the shortest path, which the timer uses in setup, and the higher the longest, used in hold.
 
@@ -283,24 +298,24 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - FF setup, hold
    * - ``req_valid``
      - ``clk``, 500 ps
-     - 265.6, 109.1 ps
-     - 107.9, 87.6 ps
+     - 180.1, 158.0 ps
+     - 59.9, 117.4 ps
    * - ``sch0_rd_issue``
      - ``clk``, 450 ps
-     - -96.9, 186.4 ps
-     - -82.3, 132.3 ps
+     - -24.3, 125.6 ps
+     - -56.1, 110.6 ps
    * - ``dfi0_rddata[0]``
      - ``clk``, 625 ps
-     - -75.7, 164.6 ps
-     - -71.3, 120.5 ps
+     - -24.8, 127.1 ps
+     - -50.6, 106.5 ps
    * - ``ring_in_valid``
      - ``clk``, 600 ps
-     - -39.0, 162.4 ps
-     - -45.1, 123.7 ps
+     - -16.7, 128.3 ps
+     - -28.7, 105.1 ps
    * - ``axi_awvalid``
      - ``axi_clk``, 1000 ps
-     - -52.6, 166.9 ps
-     - -51.3, 111.0 ps
+     - -62.5, 174.2 ps
+     - -52.3, 110.8 ps
 
 .. list-table::
    :header-rows: 1
@@ -311,28 +326,28 @@ Port timing is given at the pins, against the rising edge at the block's clock p
      - FF clock-to-output, late and early
    * - ``cpl_valid``
      - ``clk``, 500 ps
-     - 511.8, 471.7 ps
-     - 281.7, 266.0 ps
+     - 531.9, 488.1 ps
+     - 294.6, 279.3 ps
    * - ``sch0_cmd_valid``
      - ``clk``, 450 ps
-     - 591.2, 543.4 ps
-     - 326.8, 309.7 ps
+     - 596.0, 559.2 ps
+     - 319.8, 306.7 ps
    * - ``dfi0_wrdata[0]``
      - ``clk``, 625 ps
-     - 543.4, 504.1 ps
-     - 294.4, 281.6 ps
+     - 525.5, 488.4 ps
+     - 288.2, 275.6 ps
    * - ``ring_out_valid``
      - ``clk``, 600 ps
-     - 456.3, 433.0 ps
-     - 257.6, 248.0 ps
+     - 460.0, 433.7 ps
+     - 264.7, 253.3 ps
    * - ``axi_rdata[0]``
      - ``axi_clk``, 1000 ps
-     - 455.7, 432.8 ps
-     - 244.5, 235.9 ps
+     - 473.0, 448.9 ps
+     - 251.2, 242.3 ps
 
-With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 56 ps of hold slack and 193 ps of setup slack at every corner, in the base views of Sign-off run 11 and in the ECO views of ECO sign-off run 6.
+With ideal clocks at the chip level the timer takes the insertion off these figures, and every port above then meets its budget with at least 58 ps of hold slack and 291 ps of setup slack at every corner, in the base views of Sign-off run 12 and in the ECO views of ECO sign-off run 7.
 
-Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads more setup slack and less hold slack on the same layouts.
+Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these worst slacks. The sign-off's own timing reads less hold slack on the same layouts, and a setup slack within 1 ps of the read-back's on the base and 23 ps above it on the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -342,17 +357,17 @@ Read with the netlist and the SPEF in OpenSTA, the ``func`` SDC view gives these
      - hold at FF, read-back
      - setup at SS and hold at FF, sign-off
    * - base
-     - +19.9 ps
-     - +11.5 ps
-     - +39.6 and +11.1 ps (Sign-off run 11)
+     - +124.3 ps
+     - +12.9 ps
+     - +123.5 and +12.2 ps (Sign-off run 12)
    * - ECO
-     - +17.9 ps
-     - +11.5 ps
-     - +38.9 and +11.1 ps (ECO sign-off run 6)
+     - +27.9 ps
+     - +12.9 ps
+     - +51.1 and +12.2 ps (ECO sign-off run 7)
 
 What is not signed off
 ----------------------
 
-The base is signed off and released (Sign-off run 11, ``SIGNOFF PASS`` with the release bars). The ECO revision is not:
+The base is not signed off: Sign-off run 12 with the release bars passed every check but the record check, whose file held the figures of release 1.2's layout, and the whole run on the renewed record had not ended. The ECO revision is not signed off either:
 
-- ECO sign-off run 6 ended ``SIGNOFF OPEN``: the sign-off's equivalence check leaves 14 of 18,613 registers undecided against the synthesis of the patched RTL built like the base's (10 bits of ``u_decp.syndrome_values`` and 4 of ``u_write.dfi1_wrdata``), and finds no difference. The project's own proof, ``make eco-equivalence``, proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL; it holds ``test_mode`` at 0, so test mode rests on the scan shift check. Every other check of the run passes.
+- ECO sign-off run 7 ended ``SIGNOFF OPEN``: the sign-off's equivalence check leaves 11 of 18,613 registers undecided against the synthesis of the patched RTL built like the base's (bits of ``u_decp.syndrome_values`` and ``u_write.dfi0_wrdata``), and finds no difference. The project's own proof, ``make eco-equivalence``, proves the ECO layout's netlist equal to that synthesis register by register and the synthesis equal to the patched RTL; it holds ``test_mode`` at 0, so test mode rests on the scan shift check. Every other check of the run passes.

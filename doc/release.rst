@@ -3,6 +3,81 @@ Releases
 
 Each release is named by its commit. The newest comes first.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 70be0b9. Its layouts were built from the RTL of commit d1a350b, whose RTL, constraints, flow and ECO scripts 70be0b9 keeps. The commits between them change no layout, view or netlist: the reasons of the clock gating check, a bad input of the four-state check's self-test, ``make clock-pairs`` and documents. The commits after 70be0b9 add the run records, the sign-off figures and the documents.
+
+The base is **not signed off** for release 1.3. Sign-off run 12 with the release bars passed 28 checks and failed only the record check, whose file still held the figures of release 1.2's layout (setup slack and excepted endpoints moved with the new layout). Sign-off run 13 renewed the slack figures of the record but not the excepted endpoints, which the exceptions check records. Sign-off run 14, a whole run with ``--record`` on the same layout, was started at 05:48 UTC and had not ended when this was written. The ECO revision is delivered with it and is **not signed off**: ECO sign-off run 7 ended ``SIGNOFF OPEN`` on the equivalence check, which leaves 11 of 18,613 registers undecided under its ``tool:`` row.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An AXI reset takes the AXI side into reset at its assertion (commit dae25ac). The AXI side's synchronizer has the kit's flops with asynchronous set and reset, and releases in two ``axi_clk`` edges as before. ``axi_bvalid`` and ``axi_rvalid`` are gated by it, so they are low for as long as ``axi_rst_n`` is low, and no response of an ended transfer follows the release. The core reset is unchanged.
+- The first reads of a copy wait until the previous copy's last write has read slots 62 and 63, as between two column pairs of one copy (commit 8491472).
+- The bench's ``resets`` run starts with AXI resets of one and three cycles with a write or read response waiting, and ``writes`` ends with two pending ranks whose copy writes the scheduler holds for 150 cycles. The model checks in every copy that no copy read comes before the last copy write's pull, and no copy command takes id 62 before that write's notice. Both cases fail on the RTL of release 1.2 and pass on release 1.3 (commit 7e78e5f).
+- Synthesis and both layouts were rebuilt from the new RTL by the unchanged flow and ECO scripts. No ECO or metal change was written for the mends, so no script was left unused.
+- The interface note states the AXI reset at the ports, the hand-over of the copy between ranks, and six behaviours that it left open: look-up holds, the count of ``COPY_INTERVAL``, the copy as part of a rank's service, bits outside a register's fields, a crossing and a ``SWITCH`` write that meet, and the copy size and map mode 3. The integration notes give the skew that the two clocks' pins tolerate.
+
+The release runs
+~~~~~~~~~~~~~~~~
+
+The layouts were built by ``make final`` and ``make eco`` from commit d1a350b and judged in clean clones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off run
+     - verdict
+   * - base
+     - Sign-off run 12, ``make signoff SIGNOFF_FLAGS="--release -j 11"`` at d1a350b, stopped after the base level
+     - ``SIGNOFF FAIL`` with the release bars on the record check alone (28 checks pass); read-back, four-state check, scan, ring, Vt mix and utilization passing; own clock gating check failing on two renamed registers (mended at 70be0b9, then passing), own clock tree check failing (30.4 ps over 30)
+   * - base
+     - Sign-off run 13, ``--only slack,sdc --record`` at 70be0b9
+     - partial, renewed the slack figures of the record
+   * - base
+     - Sign-off run 14, whole, ``--record``, at 70be0b9
+     - whole sign-off with ``--record``, started, not ended when recorded
+   * - ECO
+     - ECO sign-off run 7, ``make eco-signoff ECO_SIGNOFF_FLAGS="--record -j 10"`` at 70be0b9
+     - ``SIGNOFF OPEN``: 28 checks pass, frozen among them; equivalence open under its ``tool:`` row (11 undecided registers); read-back, clock gating, scan, ring and four-state checks passing; own clock tree check failing (30.4 ps over 30)
+
+The signoff command installed was 1.6d. runs/signoff.csv holds the figures of these runs (Runs).
+
+Released files
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - base (``build/``)
+     - ECO revision (``build/eco/``)
+   * - routed DEF
+     - ``pnr/9_final.def``: bab8a917f40a22faa517474c4c73baf430f770c91197a4a743a2c2c0ea3575fc
+     - ``pnr/eco_3_final.def``: d2cd965da6025fc3c621aeb8975af721bff11d56fa279d4be790cbce75e34109
+   * - GDS
+     - ``views/unakite_lsc.gds``: f7b8e31df890c8de1d68d18ce57c7eb156b2f656cb16ad748fdaece5d0a41a44
+     - ``views/unakite_lsc.gds``: 385e0fac6279008faea0869519ab894bdde9ffb3dff662460afe8d75f425bd56
+   * - synthesized netlist (``files.synth``)
+     - ``synth/unakite_lsc.v``: 854e6d3cd6ab2abea6026803aff0a8cdd5bab84062bc86bbcb98be9f4c6b5fbb
+     - ``synth/unakite_lsc.v``: 78445b86ffc4edb35da7b25ee9acfd811bcd6d2160307583be547f9899bfaa65
+
+Every file above differs from release 1.2, since the RTL changed. The outline, the pins, the power grid and the scan chains' lengths are unchanged.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The base is not signed off: the only release run failed its record check on the figures of release 1.2, and the whole run on the renewed record had not ended.
+- The ECO revision is not signed off. The sign-off's equivalence check leaves 11 of 18,613 registers undecided, with none different, under its ``tool:`` row; ``make eco-equivalence`` stands in for it.
+- The own clock tree check fails on both revisions: 30.4 ps between two registers of ``clk`` against a bar of 30 ps. The sign-off's clocks check passes.
+- ``make eco-equivalence-selftest`` fails as in release 1.1, and ``make eco-check-selftest`` with it. It was not run again for this release.
+- Mutation survivor 28 of both revisions cannot be killed.
+- The DRC deck checked 175 of the 384 windows of the base over three draws, and 77 of the ECO layout in one draw (a second draw was stopped to free the machine).
+- The macro scale is derived from the kit's cells, so every figure of a macro path is an estimate.
+- The bench covers the protocol models' counterexamples in part only (Specification, Verification plan). The new AXI reset cases assert and release the reset right after a rising edge of ``axi_clk`` only, and the copy hand-over case holds copy writes with ``COPY_INTERVAL`` at 0 and one column pair a bank only.
+
 Release 1.2
 -----------
 

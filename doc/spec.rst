@@ -474,10 +474,10 @@ The testbench has the following runs. Each prints ``BENCH PASS`` or ``BENCH FAIL
      - the ring alone at several valid rates, then requests held before insertion across two or more row flips of a short copy, to a converted row and to a row not yet reached, and one accepted in the cycle before the last flip of a bank
      - none
    * - ``+test=resets``
-     - core reset alone in mid-traffic with an access in the first cycle after it, AXI reset alone in mid-traffic with an access in the first ``axi_clk`` cycle after it, scheduler reset released before and after the block within the integration rule, ring crossing through both resets
+     - AXI resets of one and three ``axi_clk`` cycles with a write or read response waiting, no response after them, core reset alone in mid-traffic with an access in the first cycle after it, AXI reset alone in mid-traffic with an access in the first ``axi_clk`` cycle after it, scheduler reset released before and after the block within the integration rule, ring crossing through both resets
      - none
    * - ``+test=writes``
-     - sustained writes on both subchannels at ``WR_LEAD`` 8 and 15, pull timing and DFI data cycle, ``cpl_ready`` back-pressure
+     - sustained writes on both subchannels at ``WR_LEAD`` 8 and 15, pull timing and DFI data cycle, ``cpl_ready`` back-pressure, then two pending ranks whose copy writes the scheduler holds for 150 cycles, with no copy read before the previous write's pull
      - none
    * - ``+test=credits``
      - paired oldest entry with credits alternating between subchannels and younger independent traffic, three lines reaching the completion buffer in one cycle behind a write not yet sent, credits returned in the cycle of a pick
