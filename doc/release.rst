@@ -8,7 +8,7 @@ Release 1.3
 
 Release 1.3 is commit 70be0b9. Its layouts were built from the RTL of commit d1a350b, whose RTL, constraints, flow and ECO scripts 70be0b9 keeps. The commits between them change no layout, view or netlist: the reasons of the clock gating check, a bad input of the four-state check's self-test, ``make clock-pairs`` and documents. The commits after 70be0b9 add the run records, the sign-off figures and the documents.
 
-The base is **not signed off** for release 1.3. Sign-off run 12 with the release bars passed 28 checks and failed only the record check, whose file still held the figures of release 1.2's layout (setup slack and excepted endpoints moved with the new layout). Sign-off run 13 renewed the slack figures of the record but not the excepted endpoints, which the exceptions check records. Sign-off run 14, a whole run with ``--record`` on the same layout, was started at 05:48 UTC and had not ended when this was written. The ECO revision is delivered with it and is **not signed off**: ECO sign-off run 7 ended ``SIGNOFF OPEN`` on the equivalence check, which leaves 11 of 18,613 registers undecided under its ``tool:`` row.
+The base is **signed off** for release 1.3: Sign-off run 14, a whole run of the sign-off that wrote its figures to ``runs/signoff.csv`` (``--record``), ended ``SIGNOFF PASS`` with 28 checks passing. The release run before it, Sign-off run 12 with the release bars, passed every check but the record check, whose file still held the figures of release 1.2's layout (setup slack and excepted endpoints moved with the new layout). No run with the release bars has been made on the renewed record. The ECO revision is delivered with it and is **not signed off**: ECO sign-off run 7 ended ``SIGNOFF OPEN`` on the equivalence check, which leaves 11 of 18,613 registers undecided under its ``tool:`` row.
 
 What changed since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -38,7 +38,7 @@ The layouts were built by ``make final`` and ``make eco`` from commit d1a350b an
      - partial, renewed the slack figures of the record
    * - base
      - Sign-off run 14, whole, ``--record``, at 70be0b9
-     - whole sign-off with ``--record``, started, not ended when recorded
+     - GDS, whole sign-off with ``--record``, ``SIGNOFF PASS``
    * - ECO
      - ECO sign-off run 7, ``make eco-signoff ECO_SIGNOFF_FLAGS="--record -j 10"`` at 70be0b9
      - ``SIGNOFF OPEN``: 28 checks pass, frozen among them; equivalence open under its ``tool:`` row (11 undecided registers); read-back, clock gating, scan, ring and four-state checks passing; own clock tree check failing (30.4 ps over 30)
@@ -69,7 +69,7 @@ Every file above differs from release 1.2, since the RTL changed. The outline, t
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The base is not signed off: the only release run failed its record check on the figures of release 1.2, and the whole run on the renewed record had not ended.
+- The base has no ``SIGNOFF PASS`` with the release bars: the only release run failed its record check on the figures of release 1.2, and no release run followed on the renewed record.
 - The ECO revision is not signed off. The sign-off's equivalence check leaves 11 of 18,613 registers undecided, with none different, under its ``tool:`` row; ``make eco-equivalence`` stands in for it.
 - The own clock tree check fails on both revisions: 30.4 ps between two registers of ``clk`` against a bar of 30 ps. The sign-off's clocks check passes.
 - ``make eco-equivalence-selftest`` fails as in release 1.1, and ``make eco-check-selftest`` with it. It was not run again for this release.

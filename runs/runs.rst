@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. ``runs/signoff.csv`` holds the figures that the sign-off command wrote with ``--record``: the base's from Sign-off run 10, renewed for the timing and constraint checks by Sign-off run 13, and the ECO revision's from ECO sign-off run 7. Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
+One row a run that decided something. ``runs/signoff.csv`` holds the figures that the sign-off command wrote with ``--record``: the base's from Sign-off run 14 and the ECO revision's from ECO sign-off run 7. Slack is setup at SS in ``func`` with 40 ps of uncertainty and 5% derates; before the clock tree the clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +328,12 @@ One row a run that decided something. ``runs/signoff.csv`` holds the figures tha
      - Sign-off run 12, Sign-off runs 13 and 14
    * - Sign-off run 14, the base with ``--release`` on the renewed record
      - 70be0b9
-     - whole sign-off with ``--record``, started, not ended when recorded
-     - sign-off not reached
+     - GDS, whole sign-off with ``--record``, ``SIGNOFF PASS``
+     - sign-off +123.5
      - 0
-     - sign-off not reached
+     - sign-off +12.2 at FF
      -
-     - 
+     - 0
      -
      - Sign-off run 12, Sign-off runs 13 and 14
    * - ECO sign-off run 7, the ECO revision of release 1.3, ``make eco-signoff`` with ``--record``

@@ -85,7 +85,7 @@ Sign-off runs 13 and 14
 
 Sign-off run 13, ``signoff run signoff/unakite_lsc.toml --only slack,sdc --record -j 4`` in a clean clone of 70be0b9 on the same layout, ran beside ECO sign-off run 7 and wrote three figures to ``runs/signoff.csv``: ``period_ns`` 1.25, ``setup_slack_ns`` 0.12353 and ``hold_slack_ns`` 0.012154. The excepted endpoints belong to the exceptions check, which the run left out, so that figure still held release 1.2's value of 8.
 
-Sign-off run 14, ``signoff run signoff/unakite_lsc.toml --record -j 12`` in a clean clone of 70be0b9 on the same layout and views, was started at 05:48 UTC. Its checks up to gatesim passed; it had not ended when this record was written, so it decides nothing here.
+Sign-off run 14, ``signoff run signoff/unakite_lsc.toml --record -j 12`` in a clean clone of 70be0b9 on the same layout and views, started at 05:48 UTC, ended ``SIGNOFF PASS`` in 90 minutes: 28 checks pass, and the record check wrote the figures instead of comparing them. Setup at SS is +123.5 ps and hold at FF +12.2 ps, as in Sign-off run 12. ECO sign-off run 7 overlapped its first 26 minutes. The record file now holds this run's base figures.
 
 Own checks
 ----------
